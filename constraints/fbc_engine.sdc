@@ -73,7 +73,10 @@ set_input_delay {*}$outside -min 0 [get_ports cfg_recip]
 set_output_delay {*}$outside -max $top_share [get_ports stat_busy]
 set_output_delay {*}$outside -min 0 [get_ports stat_busy]
 
-# Reset from a top flop
+# Reset from the top's reset synchronizer
+# rst_n clears the engine's reset synchronizer at once, which is not timed. Its release leaves a
+# top flop on clk, so the same port budget bounds the recovery and removal checks at the
+# synchronizer's clear pins.
 set_input_delay {*}$outside -max $top_share [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 

@@ -3,6 +3,7 @@
   "files": [
     "rtl/fbc_pkg.sv",
     "rtl/fbc_clock_gate.sv",
+    "rtl/fbc_reset_sync.sv",
     "rtl/fbc_rf64x64.sv",
     "rtl/fbc_rf128x64.sv",
     "rtl/fbc_input_buffer.sv",
@@ -30,13 +31,12 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "fbc_top_tb",
     "files": [
       "rtl/fbc_sync.sv",
-      "rtl/fbc_reset_sync.sv",
       "rtl/fbc_ram256x128.sv",
       "rtl/fbc_dispatcher.sv",
       "rtl/fbc_stage_writer.sv",

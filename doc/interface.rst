@@ -569,9 +569,10 @@ next transfer on, STATUS shows the main domain's state.
 Engine ports
 ============
 
-``fbc_engine`` is instantiated four times with no parameter override. Every input is
+``fbc_engine`` is instantiated four times with no parameter override. Every data input is
 registered by one flop at the engine boundary before use, and every output comes straight from
-a flop. The top also registers each signal on its side.
+a flop. The top also registers each signal on its side. ``rst_n`` enters the engine's own
+reset synchronizer, which clears at once and releases on the second edge.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +589,8 @@ a flop. The top also registers each signal on its side.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from a top flop
+     - reset, active low, from the top's reset synchronizer: asserted asynchronously,
+       released on a ``clk`` edge
    * - ``in_valid``
      - in
      - 1

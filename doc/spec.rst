@@ -531,7 +531,11 @@ other register of the main domain uses the synchronized reset synchronously. The
 reset also gates ``rs_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` with an AND, so
 that they fall at once with ``rst_n`` and no handshake completes at the next edge. The path from
 the ``rst_n`` port through the synchronizer's clear to these outputs is asynchronous and has a
-written timing exception. The engines take their reset from a top flop.
+written timing exception. Each engine takes the synchronized reset at its ``rst_n`` pin and has a
+``fbc_reset_sync`` of its own at the boundary: the engine enters reset as soon as ``rst_n`` falls
+at the port, with no clock edge, and leaves it two ``clk`` edges after the top's synchronizer
+has released. The release reaches the engine pin from a top flop on ``clk``, so the engine
+synchronizer's recovery and removal checks are timed against the engine's port budget.
 
 ``hresetn`` is deasserted synchronously to ``hclk`` by the system, as AHB-Lite requires, so it is
 the ``hclk`` domain's synchronous reset with no synchronizer. The slave leaves reset in the same
@@ -621,7 +625,8 @@ Memory read data goes straight into a flop. Memory inputs come from flops throug
 400 ps of logic. The memory models have typical-only timing views, so their delays take a 10 %
 derate each way and figures that rest on them are estimates.
 
-Every engine port is registered on both sides. The top has 600 ps from its flop to an engine
+Every engine data port is registered on both sides, and ``rst_n`` enters the engine's reset
+synchronizer. The top has 600 ps from its flop to an engine
 input pin and from an engine output pin to its flop. The engine has the rest of the cycle from
 the pin to its first flop and from its last flop to the pin.
 

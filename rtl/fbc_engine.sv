@@ -40,10 +40,15 @@ module fbc_engine
   logic                                out_credit_q;
   logic [RECIP_BITS*(NUM_STEPS-1)-1:0] cfg_recip_q;
 
-  // Register the reset like every other input
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
-  end
+  // Reset synchronizer at the boundary
+  // rst_n comes from the top's reset synchronizer. It is asserted asynchronously, so the engine is
+  // in reset from the moment the chip's reset falls, before any clock edge, and released on the
+  // second engine clock edge after rst_n rises.
+  fbc_reset_sync u_reset_sync (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (reset_n)
+  );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

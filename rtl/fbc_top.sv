@@ -48,7 +48,6 @@ module fbc_top
   logic                                rst_sync_n;
   logic                                main_reset;
   logic [2:0]                          slot_count;
-  logic [3:0]                          engine_rst_n;
   logic [3:0]                          out_sync;
   logic                                cfg_enable;
   logic [31:9]                         cfg_base;
@@ -123,15 +122,13 @@ module fbc_top
     end
   end
 
-  // Drive engine resets and phase marks
+  // Drive the engines' phase marks
   // The mark for engine e leaves here at count 2e-1 and is registered again in the
   // engine, so the engine's phase 0 falls on count 2e.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      engine_rst_n <= '0;
       out_sync <= '0;
     end else begin
-      engine_rst_n <= '1;
       for (int e = 0; e < 4; e++) begin
         out_sync[e] <= (slot_count == 3'(2 * e + 6));
       end
@@ -208,7 +205,7 @@ module fbc_top
   // Engines
   fbc_engine u_engine0 (
     .clk        (clk),
-    .rst_n      (engine_rst_n[0]),
+    .rst_n      (rst_sync_n),
     .in_valid   (in_valid[0]),
     .in_data    (in_data),
     .in_last    (in_last),
@@ -229,7 +226,7 @@ module fbc_top
 
   fbc_engine u_engine1 (
     .clk        (clk),
-    .rst_n      (engine_rst_n[1]),
+    .rst_n      (rst_sync_n),
     .in_valid   (in_valid[1]),
     .in_data    (in_data),
     .in_last    (in_last),
@@ -250,7 +247,7 @@ module fbc_top
 
   fbc_engine u_engine2 (
     .clk        (clk),
-    .rst_n      (engine_rst_n[2]),
+    .rst_n      (rst_sync_n),
     .in_valid   (in_valid[2]),
     .in_data    (in_data),
     .in_last    (in_last),
@@ -271,7 +268,7 @@ module fbc_top
 
   fbc_engine u_engine3 (
     .clk        (clk),
-    .rst_n      (engine_rst_n[3]),
+    .rst_n      (rst_sync_n),
     .in_valid   (in_valid[3]),
     .in_data    (in_data),
     .in_last    (in_last),

@@ -54,3 +54,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["in_last"]
 reason = "the engine counts 32 beats a block itself; the top's beat count, not in_last, ends a block, and an assertion compares the two"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously by the top's reset synchronizer, released through the engine's own"

@@ -2,6 +2,7 @@ rtl/fbc_pkg.sv
 rtl/fbc_rf64x64.sv
 rtl/fbc_rf128x64.sv
 rtl/fbc_clock_gate.sv
+rtl/fbc_reset_sync.sv
 rtl/fbc_lift_predict.sv
 rtl/fbc_lift_update.sv
 rtl/fbc_color_transform.sv
