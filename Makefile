@@ -119,10 +119,16 @@ scan-shift-top: $(SCAN_NETLIST_fbc_top) $(SCAN_NETLIST_fbc_engine)
 	  --out $(BUILD)/dft/fbc_top --simulator $(SIMULATE)
 
 # Testbench runs in four states with the unknown value monitor
+# The RTL runs by default. With FOUR_STATE_NETLIST set to the top's laid-out netlist, the top and
+# its engines run as netlists.
 FOUR_STATE_TESTS ?= workload
+FOUR_STATE_NETLIST ?=
+FOUR_STATE_ENGINE_NETLIST ?= $(BUILD)/fbc_engine/final/fbc_engine.v
+FOUR_STATE_OUT ?= $(BUILD)/four_state
 
 four-state:
-	$(PYTHON) tb/four_state/four_state.py --out $(BUILD)/four_state $(addprefix --test ,$(FOUR_STATE_TESTS)) \
+	$(PYTHON) tb/four_state/four_state.py --out $(FOUR_STATE_OUT) $(addprefix --test ,$(FOUR_STATE_TESTS)) \
+	  $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST) --engine-netlist $(FOUR_STATE_ENGINE_NETLIST)) \
 	  --simulator $(SIMULATE)
 
 # Continuous integration

@@ -27,6 +27,23 @@ def file_list(rtl):
             + [ROOT / "tb" / "four_state" / name for name in MONITOR])
 
 
+def netlist_file_list(top_netlist, engine_netlist, out):
+    """The kit's cell models, the memory models, both netlists, the testbench and the monitor"""
+    sys.path.insert(0, str(ROOT / "tb" / "scan"))
+    from scan_shift import MEMORY_MODELS, write_cell_models
+
+    netlists = [engine_netlist.resolve(), top_netlist.resolve()]
+    for netlist in netlists:
+        if not netlist.is_file():
+            sys.exit(f"four_state: FAIL: no netlist {netlist}")
+    models = [ROOT / "macros" / name for name in MEMORY_MODELS]
+    missing = [str(model) for model in models if not model.is_file()]
+    if missing:
+        sys.exit(f"four_state: FAIL: no memory model {', '.join(missing)}")
+    return (write_cell_models(netlists, out) + models + netlists + [ROOT / "tb" / name for name in TESTBENCH]
+            + [ROOT / "tb" / "four_state" / name for name in MONITOR])
+
+
 def run(test, files, args):
     """One testbench run; returns a failure message or None"""
     log_path = args.out / f"{test}.log"
@@ -77,15 +94,26 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--simulator", required=True, help="command that takes TOP FILES.f PLUSARGS")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder (default: rtl/)")
+    parser.add_argument("--netlist", type=Path, help="the top's laid-out netlist, run in place of the RTL")
+    parser.add_argument("--engine-netlist", type=Path, help="the engine's laid-out netlist, with --netlist")
     parser.add_argument("--test", action="append", help="testbench run, repeatable (default: workload)")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a run")
     args = parser.parse_args()
     args.out = args.out.resolve()
     args.out.mkdir(parents=True, exist_ok=True)
 
+    # Take the RTL, or both netlists with the kit's cell models
     files = args.out / "files.f"
-    files.write_text("".join(f"{path}\n" for path in file_list(args.rtl.resolve())))
-    print(f"four_state: RTL from {args.rtl.resolve()}, file list {files}", flush=True)
+    if args.netlist or args.engine_netlist:
+        if not (args.netlist and args.engine_netlist):
+            sys.exit("four_state: FAIL: --netlist and --engine-netlist go together")
+        sources = netlist_file_list(args.netlist, args.engine_netlist, args.out)
+        print(f"four_state: netlists {args.netlist.resolve()} and {args.engine_netlist.resolve()}", flush=True)
+    else:
+        sources = file_list(args.rtl.resolve())
+        print(f"four_state: RTL from {args.rtl.resolve()}", flush=True)
+    files.write_text("".join(f"{path}\n" for path in sources))
+    print(f"four_state: file list {files}", flush=True)
 
     failures = [message for message in (run(test, files, args) for test in args.test or ["workload"]) if message]
     for message in failures:
