@@ -170,6 +170,35 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: views
 	  echo $$? > $(FLAT_OUT)/$(subst -,_,$*).rc; } 2>&1 | tee $(FLAT_OUT)/$(subst -,_,$*).log
 	@exit $$(cat $(FLAT_OUT)/$(subst -,_,$*).rc)
 
+# Figures of the routed levels that sign-off does not give: threshold voltage mix, utilization,
+# channels at the top and clock arrival at SS and FF with both levels read flat
+FIGURES_TOP ?= $(BUILD)/fbc_top/final
+FIGURES_ENGINE ?= $(BUILD)/fbc_engine/final
+FIGURES_OUT ?= $(BUILD)/figures
+FIGURES_ENGINES ?= u_engine0 u_engine1 u_engine2 u_engine3
+FIGURES_ENV = FIG_TOP=$(FIGURES_TOP) FIG_ENGINE=$(FIGURES_ENGINE) FIG_VIEWS=$(BUILD)/views FIG_OUT=$(FIGURES_OUT) \
+  FIG_ENGINES="$(FIGURES_ENGINES)"
+
+.PHONY: figures
+
+figures: views
+	@mkdir -p $(FIGURES_OUT); rm -f $(FIGURES_OUT)/summary.txt $(FIGURES_OUT)/*.rc
+	@for level in fbc_engine fbc_top; do \
+	  { $(FIGURES_ENV) FIG_LEVEL=$$level $(LAYOUT_TOOL) -no_init scripts/layout_figures.tcl; \
+	    echo $$? > $(FIGURES_OUT)/layout_$$level.rc; } 2>&1 | tee $(FIGURES_OUT)/layout_$$level.log; \
+	done
+	@for corner in SS FF; do \
+	  { $(FIGURES_ENV) FIG_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/clock_figures.tcl; \
+	    echo $$? > $(FIGURES_OUT)/clock_$$corner.rc; } 2>&1 | tee $(FIGURES_OUT)/clock_$$corner.log; \
+	done
+	@status=0; \
+	for part in layout_fbc_engine layout_fbc_top clock_SS clock_FF; do \
+	  if [ "$$(cat $(FIGURES_OUT)/$$part.rc)" = 0 ]; then cat $(FIGURES_OUT)/$$part.txt; \
+	  else grep -h ': FAIL' $(FIGURES_OUT)/$$part.log || echo "$$part: FAIL: no verdict"; status=1; fi; \
+	done > $(FIGURES_OUT)/summary.txt; \
+	grep ': FAIL' $(FIGURES_OUT)/summary.txt && status=1; \
+	echo "figures: $(FIGURES_OUT)/summary.txt"; exit $$status
+
 # Whole sign-off of both levels from the sources, engine first, then the project's own checks on
 # the routed netlists. Every step runs, and the target fails if any of them fails.
 .PHONY: signoff
@@ -182,5 +211,7 @@ signoff: views final-engine abstract-engine final-top
 	$(MAKE) --no-print-directory scan-shift-top SCAN_NETLIST_fbc_top=$(BUILD)/fbc_top/final/fbc_top.v \
 	  SCAN_NETLIST_fbc_engine=$(BUILD)/fbc_engine/final/fbc_engine.v || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(BUILD)/fbc_top/final/fbc_top.v \
+	  FOUR_STATE_OUT=$(BUILD)/four_state_netlist || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
