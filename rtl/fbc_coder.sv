@@ -219,15 +219,13 @@ module fbc_coder
   assign held_total = {pair_count, 1'b0} + 6'(held_words);
 
   // A block starts only when the previous one has been read
-  // The checks sample on the falling edge, on the state that the rising edge left. A simulation
-  // that starts with the reset already low gives the engine's reset synchronizer no falling
-  // edge, so the reset can still read 1 at the first rising edge. The checks also wait for a
-  // known reset, since it is unknown until then in four-state simulation.
-  assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!start || !fetch_valid || (fetch_group == 7'd127)))
+  // In four-state simulation the reset can read 1 for one cycle before it first reads 0, while
+  // the state is still unknown, so the checks also wait for a known sampled reset.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!start || !fetch_valid || (fetch_group == 7'd127)))
     else $error("coder start while a block is still being read");
 
   // Coefficients stay within the quantizer's range
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (rst_n === 1'b1 && stage_valid[QUANTIZE]) begin
       for (int j = 0; j < 8; j++)
         assert ($signed(group_coefs[16*j +: 16]) >= -16'sd4095 && $signed(group_coefs[16*j +: 16]) <= 16'sd4095)
@@ -237,10 +235,10 @@ module fbc_coder
   end
 
   // The FIFO never holds more than its words, and a block leaves at most its tail
-  assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (held_total <= 6'(FIFO_WORDS)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (held_total <= 6'(FIFO_WORDS)))
     else $error("output FIFO holds %0d words, more than %0d", held_total, FIFO_WORDS);
 
-  assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!block_end || (held_total <= 6'(2 * TAIL_PAIRS))))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!block_end || (held_total <= 6'(2 * TAIL_PAIRS))))
     else $error("block leaves %0d words in the output FIFO, more than %0d pairs", held_total, TAIL_PAIRS);
 
 endmodule

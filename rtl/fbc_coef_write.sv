@@ -175,10 +175,7 @@ module fbc_coef_write (
   assign busy = level1_lh_step || level1_hh_step || level2_pending != 4'd0 || write_enable;
 
   // Check the hand-over of held words and the coefficient range
-  // The checks sample on the falling edge, on the state that the rising edge left. A simulation
-  // that starts with the reset already low gives the engine's reset synchronizer no falling
-  // edge, so the reset can still read 1 at the first rising edge.
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (rst_n === 1'b1 && level2_valid) begin
       assert (level2_pending == 4'd0)
         else $error("coefficient writer: level 2 words overwritten before they were written");

@@ -490,10 +490,7 @@ module fbc_engine
   end
 
   // R1: the coder reads its own block, and a word is only rewritten once the coder has read it
-  // The checks sample on the falling edge, on the state that the rising edge left. A simulation
-  // that starts with the reset already low gives the engine's reset synchronizer no falling
-  // edge, so the reset can still read 1 at the first rising edge.
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (reset_n === 1'b1) begin
       for (int plane = 0; plane < 4; plane++) begin
         if (coef_read_enable[plane]) begin
@@ -509,7 +506,7 @@ module fbc_engine
   end
 
   // Transform clock off only with the transform idle and its memory ports quiet
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (reset_n === 1'b1 && !transform_enable) begin
       assert (!level1_busy && !level2_busy && !coef_write_busy)
         else $error("engine: transform clock stopped while the wavelet was busy");
@@ -519,9 +516,9 @@ module fbc_engine
   end
 
   // Staging credits within the slots
-  // The check also waits for a known reset, since it is unknown until then in four-state
-  // simulation.
-  assert property (@(negedge clk) disable iff (reset_n !== 1'b1) (reset_n !== 1'bx) -> (staging_credits <= 3'(STAGING_SLOTS)))
+  // In four-state simulation the engine's reset can read 1 for one cycle before it first reads
+  // 0, while the count is still unknown, so the check also waits for a known sampled reset.
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (reset_n !== 1'bx) -> (staging_credits <= 3'(STAGING_SLOTS)))
     else $error("engine: more staging credits than staging slots");
 
 endmodule

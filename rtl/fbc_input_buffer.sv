@@ -90,10 +90,7 @@ module fbc_input_buffer (
   assign occupied = receiving || complete != 2'b00;
 
   // Check the framing and the dispatcher credits
-  // The checks sample on the falling edge, on the state that the rising edge left. A simulation
-  // that starts with the reset already low gives the engine's reset synchronizer no falling
-  // edge, so the reset can still read 1 at the first rising edge.
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (rst_n === 1'b1 && beat_valid) begin
       assert (beat_last == (beat_count == 5'd31))
         else $error("input buffer: in_last on beat %0d", beat_count);

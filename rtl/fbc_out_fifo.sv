@@ -115,17 +115,15 @@ module fbc_out_fifo
   end
 
   // Storage and tile queue bounds
-  // The checks sample on the falling edge, on the state that the rising edge left. A simulation
-  // that starts with the reset already low gives the engine's reset synchronizer no falling
-  // edge, so the reset can still read 1 at the first rising edge. The checks also wait for a
-  // known reset, since it is unknown until then in four-state simulation.
-  assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!(push && !pop) || (pair_count < 5'(PAIRS))))
+  // In four-state simulation the reset can read 1 for one cycle before it first reads 0, while
+  // the state is still unknown, so the checks also wait for a known sampled reset.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!(push && !pop) || (pair_count < 5'(PAIRS))))
     else $error("output FIFO overflow");
 
-  assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!(tile_push && !tile_pop) || (tile_count < 2'd2)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!(tile_push && !tile_pop) || (tile_count < 2'd2)))
     else $error("more than two blocks in the coder");
 
-  assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!(pop && second_pending)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!(pop && second_pending)))
     else $error("drain while the previous pair is still being sent");
 
 endmodule

@@ -165,11 +165,9 @@ module fbc_packer
   assign active = stage2_valid | stage3_valid | flush;
 
   // A flush never meets a group of the same block
-  // The checks sample on the falling edge, on the state that the rising edge left. A simulation
-  // that starts with the reset already low gives the engine's reset synchronizer no falling
-  // edge, so the reset can still read 1 at the first rising edge. The checks also wait for a
-  // known reset, since it is unknown until then in four-state simulation.
-  assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!(flush && stage3_valid) || stage3_first))
+  // In four-state simulation the reset can read 1 for one cycle before it first reads 0, while
+  // the state is still unknown, so the checks also wait for a known sampled reset.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!(flush && stage3_valid) || stage3_first))
     else $error("packer flush collides with a group of the same block");
 
 endmodule

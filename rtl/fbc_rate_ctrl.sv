@@ -215,14 +215,12 @@ module fbc_rate_ctrl
   end
 
   // The zero candidate must always fit, and the block must stay within budget
-  // The checks sample on the falling edge, on the state that the rising edge left. A simulation
-  // that starts with the reset already low gives the engine's reset synchronizer no falling
-  // edge, so the reset can still read 1 at the first rising edge. The checks also wait for a
-  // known reset, since it is unknown until then in four-state simulation.
-  assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!decide_valid || fits[NUM_STEPS-1]))
+  // In four-state simulation the reset can read 1 for one cycle before it first reads 0, while
+  // the state is still unknown, so the checks also wait for a known sampled reset.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!decide_valid || fits[NUM_STEPS-1]))
     else $error("no candidate left: the zero candidate misses the limit");
 
-  assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!decide_valid || (next_bits <= 13'(BLOCK_BITS))))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!decide_valid || (next_bits <= 13'(BLOCK_BITS))))
     else $error("block passes %0d bits", BLOCK_BITS);
 
 endmodule

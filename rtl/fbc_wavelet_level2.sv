@@ -356,10 +356,7 @@ module fbc_wavelet_level2 (
   assign busy = slot_valid || queued_valid || stage_valid != '0 || horizontal_valid || coef_valid;
 
   // Check that a ready row pair never waits behind two others
-  // The checks sample on the falling edge, on the state that the rising edge left. A simulation
-  // that starts with the reset already low gives the engine's reset synchronizer no falling
-  // edge, so the reset can still read 1 at the first rising edge.
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (rst_n === 1'b1 && ready_valid) begin
       assert (!queued_valid || take)
         else $error("wavelet level 2: row pair queue overflow");
