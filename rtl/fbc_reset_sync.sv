@@ -5,17 +5,28 @@ module fbc_reset_sync (
   output logic rst_n_sync
 );
 
-  logic stage1;
+  logic stage1_n;
+  logic stage2_n;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_n_async) begin
-    if (!rst_n_async) begin
-      stage1 <= 1'b0;
-      rst_n_sync <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      rst_n_sync <= stage1;
-    end
-  end
+  // Clear both stages at once, release after two edges
+  // The stages are the kit's flop with asynchronous set and reset, instantiated like the clock
+  // gate's cell, so that every tool models the clear as the cell does. Each stage gives QN.
+  DFFASRHQNx1_ASAP7_75t_L u_stage1 (
+    .CLK    (clk),
+    .D      (1'b1),
+    .RESETN (rst_n_async),
+    .SETN   (1'b1),
+    .QN     (stage1_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_L u_stage2 (
+    .CLK    (clk),
+    .D      (~stage1_n),
+    .RESETN (rst_n_async),
+    .SETN   (1'b1),
+    .QN     (stage2_n)
+  );
+
+  assign rst_n_sync = ~stage2_n;
 
 endmodule

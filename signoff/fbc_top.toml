@@ -104,7 +104,7 @@ reason = "block count in Gray code, one bit changes a step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sync.rst_n_sync"]
+from = ["u_reset_sync.u_stage2"]
 reason = "main-domain reset state shown in STATUS"
 
 # Main reset

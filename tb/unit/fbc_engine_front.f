@@ -19,4 +19,5 @@ rtl/fbc_engine.sv
 macros/fakeregfile_64x64.v
 macros/fakeregfile_128x64.v
 macros/ICGx1_ASAP7_75t_L.v
+macros/DFFASRHQNx1_ASAP7_75t_L.v
 tb/unit/fbc_engine_front_tb.sv

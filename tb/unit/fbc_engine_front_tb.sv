@@ -6,6 +6,7 @@ module fbc_engine_front_tb;
 
   logic         clk;
   logic         rst_n;
+  logic         engine_rst_n;
   logic         in_valid;
   logic [255:0] in_data;
   logic         in_last;
@@ -23,7 +24,7 @@ module fbc_engine_front_tb;
 
   fbc_engine dut (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (engine_rst_n),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_last    (in_last),
@@ -574,10 +575,17 @@ module fbc_engine_front_tb;
     write_block[1] = 1;
 
     rst_n = 1'b0;
+    engine_rst_n = 1'b0;
     in_valid = 1'b0;
     out_sync = 1'b0;
     out_credit = 1'b0;
     repeat (6) @(posedge clk);
+
+    // Release the engine one edge ahead of the models
+    // The engine leaves reset two edges after its pin rises, so the models start one edge after
+    // the pin and their first beat reaches an engine out of reset.
+    engine_rst_n <= 1'b1;
+    @(posedge clk);
     rst_n <= 1'b1;
 
     // Wait for every block to be coded and the engine to go idle

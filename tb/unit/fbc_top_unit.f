@@ -3,6 +3,7 @@ macros/ICGx1_ASAP7_75t_L.v
 macros/fakeram_256x128.v
 rtl/fbc_sync.sv
 rtl/fbc_reset_sync.sv
+macros/DFFASRHQNx1_ASAP7_75t_L.v
 rtl/fbc_clock_gate.sv
 rtl/fbc_ram256x128.sv
 rtl/fbc_config_copy.sv
