@@ -536,6 +536,11 @@ written timing exception. Each engine takes the synchronized reset at its ``rst_
 at the port, with no clock edge, and leaves it two ``clk`` edges after the top's synchronizer
 has released. The release reaches the engine pin from a top flop on ``clk``, so the engine
 synchronizer's recovery and removal checks are timed against the engine's port budget.
+``fbc_reset_sync`` instantiates two of the kit's flops with asynchronous set and reset
+(``DFFASRHQNx1``), as ``fbc_clock_gate`` instantiates its cell. A simulation that starts with the
+reset already low sees no falling edge, and an inferred synchronizer would then keep its start
+state up to the first clock edge, whereas the cell's models clear it at power-on as the silicon
+does. ``macros/`` holds the model that the project's own simulations use.
 
 ``hresetn`` is deasserted synchronously to ``hclk`` by the system, as AHB-Lite requires, so it is
 the ``hclk`` domain's synchronous reset with no synchronizer. The slave leaves reset in the same
