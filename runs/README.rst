@@ -21,6 +21,8 @@ Run Level      Commit     Stage     WNS (ps) TNS     Hold   Overflow DRC   Cells
 7   fbc_top    4453fd4    placement +52.3    0       \-     \-       \-    7,747      71,335
 8   fbc_engine 5a39a29    final     +58.9    0       +4.8   0        0     42,191     14,030
 9   fbc_top    5a39a29    final     +109.0   0       +8.0   0        0     14,011     71,335
+10  fbc_engine 4cd9be4    final     +36.6    0       +5.4   0        0     41,223     14,024
+11  fbc_top    4cd9be4    final     +111.6   0       +6.8   0        0     13,956     71,308
 === ========== ========== ========= ======== ======= ====== ======== ===== ========== ===========
 
 Cells are placed cells without fill, decap and taps, as the sign-off placement check counts them.
@@ -39,6 +41,7 @@ Records
 * `First routed layouts`_ (runs 8 and 9)
 * `Whole sign-off runs of the engine`_ (on run 8's layout)
 * `First whole sign-off run of the top`_ (on run 9's layout)
+* `Gate-level runs of the top`_ (runs 10 and 11, and the whole sign-off runs on them)
 
 Trial placement and the candidate count
 ---------------------------------------
@@ -210,3 +213,67 @@ DRC, LVS, routing     clean        clean
 
 The two drops add to 1.80 % of the supply against the 2.4 % that the specification allows at
 the measured peak power.
+
+Gate-level runs of the top
+--------------------------
+
+The top's gate-level runs had three causes of failure, found one behind the other with
+``signoff run --only gatesim`` on the synthesized and routed netlists:
+
+* The engines' reset reached their registers through a top flop and the engine's boundary flop,
+  so from a random start an engine ran two edges on random state while its RTL checks already
+  judged it. Each engine now has its own ``fbc_reset_sync`` at the boundary, fed from the top's
+  synchronized reset (commit 879d729). The release latency from the top's synchronizer is two
+  edges, as before.
+* With that fixed, the ``config`` and ``fabric_reset`` runs read the step table and BASE with
+  their old values after ``hresetn``. The testbench released ``hresetn`` by a nonblocking
+  assignment at the ``hclk`` edge itself, and in the zero-delay netlist run the registers behind
+  clock gates took their clock after the edge's other updates and so saw the reset already high.
+  The RTL and the four-state netlist run (which orders the updates as the language does) did not
+  show it. The testbench now releases ``hresetn`` 0.1 ns after the edge (commit 4cbfdfa).
+* One random start in four still failed at the first edge on the coder's and the engine's checks.
+  When the top's synchronizer starts at 0, the engine's inferred synchronizer sees no falling edge
+  at time 0 and keeps its start state up to the first clock edge. Checks on the falling edge were
+  tried and dropped, since the clock's own start value gave a falling edge at time 0 (commits
+  c1331ef and 3ea054f). ``fbc_reset_sync`` now instantiates the kit's ``DFFASRHQNx1`` for its two
+  stages, like the clock gate's cell, and the cell's gate-level model clears it at power-on
+  (commit 4cd9be4). All 18 gate-level runs of the top pass, and the pending row is removed.
+
+The layouts of commit 4cd9be4 (runs 10 and 11) then gave **SIGNOFF PASS** at both levels in
+whole runs with ``--record`` (``signoff_fbc_engine.txt``, ``signoff_fbc_top.txt``):
+
+===================== ============ ============
+Figure                Engine       Top
+===================== ============ ============
+Checks passed         27           29
+Setup slack (SS)      +51.7 ps     +115.0 ps
+Hold slack (FF)       +4.9 ps      +6.5 ps
+Power                 33.8 mW      150.0 mW
+Static drop           0.312 %      1.500 %
+Register skew         13.6 ps      27.5 ps
+Port register skew    7.4 ps       9.1 ps
+Mutants caught        26/30, 18/20 27/30, 18/20
+Placed cells          41,223       13,956
+DRC, LVS, routing     clean        clean
+===================== ============ ============
+
+The engine's setup slack fell from +65.1 to +51.7 ps against run 8 on a quantizer path whose
+placement moved with the new netlist; nothing else in the path changed. The recovery check of
+the engine's synchronizer from ``rst_n`` has +203.6 ps at the slow corner in the flow's report.
+
+Surviving mutants, which the testbench does not catch:
+
+* Engine: the output FIFO's ``pair_count[4]`` inverted at its adder (the count never reaches 16,
+  so the bit only toggles), the 64x64 register file's write clock inverted (zero-delay
+  simulation writes the same data half a cycle early), the coding clock gate's ``SE`` inverted
+  (the gate then stays open in function, which only power shows), a 128x64 register file's read
+  enable stuck at 1 (reads that nobody uses), the rate controller's ``decide_valid`` stuck at 1
+  in its count register, and the first wavelet level's ``stage_valid[6]`` inverted in
+  ``previous_even``.
+* Top: the first wavelet level's ``next_row_pair != 7`` stuck at 1 in a read enable, a clock
+  gate's clock inverted at a staging slot, BLOCK_COUNT bit 11 stuck at 0 (2,048 blocks are
+  needed to set it), the input buffer's ``beat_count != 0`` stuck at 0 in its busy term, and a
+  constant bit inverted in the coder's plane address compare.
+
+The clock, read-enable and clock-gate mutants change no value that simulation can see. The
+others are listed as weaknesses of the testbench.
