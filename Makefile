@@ -92,7 +92,8 @@ $(BUILD)/views/%.lib: $(NLDM)/%.lib scripts/macro_power_views.py
 	python3 scripts/macro_power_views.py $(@D) $<
 
 # Sign-off checks of the RTL and bench
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+# Coverage joins them from RTL freeze on.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-ci: signoff-ci-engine signoff-ci-top
 
@@ -200,7 +201,8 @@ figures: views
 	echo "figures: $(FIGURES_OUT)/summary.txt"; exit $$status
 
 # Whole sign-off of both levels from the sources, engine first, then the project's own checks on
-# the routed netlists. Every step runs, and the target fails if any of them fails.
+# the routed netlists, the layout and clock figures and the hand-off views. Every step runs, and
+# the target fails if any of them fails.
 .PHONY: signoff
 
 signoff: views final-engine abstract-engine final-top
@@ -214,4 +216,6 @@ signoff: views final-engine abstract-engine final-top
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(BUILD)/fbc_top/final/fbc_top.v \
 	  FOUR_STATE_OUT=$(BUILD)/four_state_netlist || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory figures || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

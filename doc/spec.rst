@@ -718,5 +718,22 @@ always left (in ``fbc_coder``), and \|c\| <= 4095 for every coefficient.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. Until it is, ``NUM_STEPS``, ``CODER_LAG`` and the top outline can
-still change, and the vector sets must be regenerated whenever ``NUM_STEPS`` changes.
+The RTL is frozen at the first full pass, with ``NUM_STEPS`` = 3 and ``CODER_LAG`` = 48. From
+then on an RTL change needs a reason from a sign-off report, a review finding or a failing test,
+and that reason goes with the change.
+
+The first full pass gives these figures for the outline, with each engine at 56 % starting
+utilization:
+
+======================================= =====================
+Figure                                  Value
+======================================= =====================
+Engine die                              120.5 x 120.7 um
+Engine starting utilization             55.9 %
+Top die                                 291.1 x 248.9 um
+Top die area (``die_area_um2``)         72,470 um2
+Channel between north and south engines 5.36 um
+======================================= =====================
+
+The figures come from the whole sign-off runs and ``make figures`` on the layouts of commit
+4cd9be4. The vector sets must be regenerated if ``NUM_STEPS`` ever changes.

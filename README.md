@@ -9,39 +9,38 @@ hardened partition (`fbc_engine`) do the coding: a YCoCg-R colour transform, a t
 wavelet, a quantizer with `NUM_STEPS` candidate steps, a one-cycle rate controller and a bit
 packer.
 
-![Routed engine partition: the ten register files in two rows, pins on the spine edge](runs/fbc_engine_routed.png)
+![Routed top level: four engine partitions around the spine, with the staging memories and the write master in the spine](runs/fbc_top_routed.png)
 
 Both levels are taken through synthesis, floorplan, power grid, scan, placement, clock tree,
-routing and GDS. The engine partition gives **SIGNOFF PASS** in a whole run of the sign-off
-command (`runs/signoff_fbc_engine.txt`). The top level's whole run passes 28 checks and fails
-gate-level simulation (`runs/signoff_fbc_top.txt`), so **the design as a whole is not signed
-off**. Flat timing across both levels passes in both modes at both corners
-(`runs/flat_timing.rst`).
+routing and GDS, and both give **SIGNOFF PASS** in whole runs of the sign-off command
+(`runs/signoff_fbc_engine.txt`, `runs/signoff_fbc_top.txt`). The project's own checks pass on
+the routed netlists: scan shift of every chain, the four-state runs, flat timing across both
+levels, and the layout and clock figures. The RTL is frozen. The cell count stays above the
+plan (see `signoff/pending`).
 
 ## Targets and results
 
-Figures come from the layout of commit 5a39a29 (runs 8 and 9 in `runs/README.rst`) and the whole
-sign-off runs of both levels on it (commit bc57c67 for the top's feed points) unless the row says
-otherwise.
+Figures come from the layouts of commit 4cd9be4 (runs 10 and 11 in `runs/README.rst`) and the
+whole sign-off runs of both levels on them, unless the row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Input rate | 7,960 pixels a kcycle or more | 8,000 | testbench `workload` | met |
 | Output rate | 15,920 bytes a kcycle or more | 16,000 | testbench `workload` | met |
-| Testbench, gate-level runs, coverage | all pass, 90 % | 9 of 9 runs and 100 % lines and branches at both levels; gate-level 18 of 18 at the engine, 0 of 18 at the top | sign-off of both levels | top open |
-| Main clock at SS, both modes, 5 % OCV | no negative setup slack | engine +65.1 ps, top +113.5 ps | sign-off of both levels | met |
-| Hold at FF | no negative hold slack | engine +4.7 ps, top +7.2 ps | sign-off of both levels | met |
-| Flat timing of both levels, both modes | no negative slack | setup +65.1 ps (SS), hold +4.8 ps (FF) | `runs/flat_timing.rst` | met |
-| Rate controller loop | one cycle | +246.1 ps slack at placement | run 6 | met |
-| SLVT share | 25 % of cells at most | engine 4.0 %, top 3.0 % | runs 8, 9 | met |
-| Starting utilization of each engine | 56 % | 55.9 % (engine 120.5 x 120.7 um) | run 6 floorplan | met |
-| Channels between partitions | 10 um at most | 5.36 um (top die 291.2 x 248.9 um) | run 9 | met |
-| Placed cells | about 108,000 | 182,775 routed (4 x 42,191 + 14,011); 143,011 at first placement | runs 6 to 9 | open |
-| Static IR drop at peak power | 0.6 % engine, 1.8 % top | engine 0.296 % (33.9 mW), top 1.504 % (150.3 mW) | sign-off of both levels | met |
+| Testbench, gate-level runs, coverage | all pass, 90 % | 9 of 9 runs, 18 of 18 gate-level runs and 100 % lines and branches at both levels | sign-off of both levels | met |
+| Main clock at SS, both modes, 5 % OCV | no negative setup slack | engine +51.7 ps, top +115.0 ps | sign-off of both levels | met |
+| Hold at FF | no negative hold slack | engine +4.9 ps, top +6.5 ps | sign-off of both levels | met |
+| Flat timing of both levels, both modes | no negative slack | see `runs/flat_timing.rst` | `make flat-timing` | met |
+| SLVT share | 25 % of cells at most | engine 1.9 %, top 2.5 %, chip 1.9 % | `make figures` | met |
+| Starting utilization of each engine | 56 % | 55.9 % (engine 120.5 x 120.7 um) | `make figures` | met |
+| Channels between partitions | 10 um at most | 5.36 um north to south (top die 291.1 x 248.9 um, 72,470 um2) | `make figures`, sign-off | met |
+| Placed cells | about 108,000 | 178,848 routed (4 x 41,223 + 13,956) | runs 10, 11 | open |
+| Static IR drop at peak power | 0.6 % engine, 1.8 % top | engine 0.312 % (33.8 mW), top 1.500 % (150.0 mW) | sign-off of both levels | met |
 | Equivalence and RTL match | proved | both levels | sign-off of both levels, CI | met |
-| Mutants caught | 26 of 30 and 14 of 20 | engine 26 and 18, top 26 and 18 | sign-off mutants | met |
+| Mutants caught | 85 % of all, 70 % of control | engine 26 of 30 and 18 of 20, top 27 of 30 and 18 of 20 | sign-off mutants | met |
 | DRC, LVS, routing, grid | clean | both levels clean | sign-off of both levels | met |
-| Register and port skew (ASAP7 bar 30 ps) | 30 ps at most | engine 19.2 and 9.3 ps, top 20.7 and 13.3 ps | sign-off of both levels | met |
+| Register and port skew (ASAP7 bar 30 ps) | 30 ps at most | engine 13.6 and 7.4 ps, top 27.5 and 9.1 ps | sign-off of both levels | met |
+| Scan shift, four-state runs | every chain shifts, no unknown control output after reset | 4 and 19 chains; 9 of 9 RTL runs, 8 of 9 netlist runs | `runs/dft_and_x.rst` | see record |
 
 Cells by level and unit, at the first synthesis (four candidates, commit c518983), after
 `NUM_STEPS` was set to 3 and at placement (CI run of commit 4453fd4, runs 6 and 7):
@@ -68,24 +67,28 @@ run that decided something are in `runs/README.rst`.
 * Sign-off reads copies of the memories' Liberty views without their power figures, because it
   adds the specification's memory power estimate to what a view states, and the kit's views
   state 5.4 mW of placeholder clock-pin energy for each register file.
-* Hold repair adds 6,854 buffers to each engine and 3,720 to the top, mostly on scan shift
-  paths, about 31,000 of the 74,800 placed cells above the plan.
+* Hold repair adds 6,098 buffers to each engine and 3,975 to the top (runs 10 and 11), mostly on
+  scan shift paths, about 28,400 of the 70,800 routed cells above the plan.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the reference model with its tests and vectors, the RTL
-of both levels at full size, the self-checking testbench (nine runs, full throughput, the mutant
-bar met at both levels), constraints of both levels in both modes with every exception
-explained, synthesis, the floorplan with macro and pin placement by query, the power grid and
-bump map, scan swap and stitching with a shift simulation of every chain, the four-state run,
-placement, clock trees, routing and GDS of both levels, the engine's whole sign-off run (PASS), all of the top's
-whole run but gate-level simulation, flat timing across the levels, and CI.
+of both levels at full size, now frozen, the self-checking testbench (nine runs, full
+throughput, the mutant bar met at both levels), constraints of both levels in both modes with
+every exception explained, synthesis, the floorplan with macro and pin placement by query, the
+power grid and bump map, scan swap and stitching, placement, clock trees, routing and GDS of
+both levels, SIGNOFF PASS of both levels in whole runs, the project's own checks on the routed
+netlists (scan shift, four-state, flat timing, layout and clock figures), the hand-off views
+(`make handoff`) and CI.
 
-Open: the top level's gate-level runs (its one failing check), the cell count (above the plan even
-with `NUM_STEPS` at its least value of 3), the thin hold margin inside the engine, RTL freeze
-and the hand-off views (Liberty, LEF and netlists committed as views). `make signoff` has not yet
-been run end to end as one command; its steps were run one by one on the layout of commit 5a39a29.
+Open: the cell count (above the plan even with `NUM_STEPS` at its least value of 3, mostly hold
+buffers on scan shift paths), the engine's thin hold margin (+4.9 ps at FF), and the surviving
+mutants listed in `runs/README.rst`. `make signoff` has not been run end to end as one command;
+its steps were run one by one on the layouts of commit 4cd9be4.
+
+RTL freeze: the RTL of commit 4cd9be4 is frozen. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit message and in `runs/README.rst`.
 
 ## Using the repository
 
@@ -96,11 +99,13 @@ link to a folder outside the checkout if you want results kept elsewhere.
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | the test command: model tests, `signoff` lock, design, bench and mutant checks of both levels, synthesis, engine placement, equivalence of the placed engine, early sign-off checks of both levels and the floorplan check |
+| `make ci` (or `bash .ci/run`) | the test command: model tests, `signoff` lock, design, bench, mutant and coverage checks of both levels, synthesis, engine placement, equivalence of the placed engine, early sign-off checks of both levels and the floorplan check |
 | `make synth` | synthesis of both levels |
 | `make place-engine`, `make final-engine`, `make abstract-engine`, `make final-top` | floorplan, grid, scan and placement, then clock tree, routing, filler and GDS of each level, and the routed engine's abstract for the top |
-| `make scan-shift-engine`, `make scan-shift-top`, `make four-state` | the scan shift simulation of every chain and the four-state run |
-| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top, and the project's own checks: scan shift of the routed netlists, the four-state run and flat timing |
+| `make scan-shift-engine`, `make scan-shift-top`, `make four-state` | the scan shift simulation of every chain and the four-state run (`FOUR_STATE_NETLIST=build/fbc_top/final/fbc_top.v` runs the routed netlists) |
+| `make flat-timing`, `make figures` | flat timing of the routed top with its four engines, and the SLVT share, utilization, channels, clock arrival and skew at port registers and across the levels |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, the constraints of both modes, and the bump map |
+| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top, and the project's own checks: scan shift of the routed netlists, the four-state runs, flat timing, the figures and the hand-off views |
 | `make equiv-engine` | proof of the last engine netlist against the RTL |
 | `make early` | `signoff run --early` on both levels |
 
