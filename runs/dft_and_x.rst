@@ -148,8 +148,6 @@ The failing lines were::
 Not checked
 -----------
 
-* The routed netlists do not exist yet. The scan runs must be repeated on them with
-  ``SCAN_NETLIST_fbc_engine`` and ``SCAN_NETLIST_fbc_top`` set to ``build/LEVEL/final/LEVEL.v``.
 * The shift is simulated with zero delays, so it shows the connections of the chains and not
   their timing. Hold and setup in shift mode are left to the sign-off's timing of that mode.
 * The 20 ps flop delay in the copied models is a guard against zero-delay races behind clock
@@ -159,9 +157,9 @@ Not checked
   of any pattern set are not.
 * During shift the functional inputs are left open and both resets are held low. A chain that
   depends on a reset or an input being high would not be seen.
-* The four-state runs are on the RTL only. RTL simulation is optimistic about x (an ``if`` on an
-  unknown condition takes the ``else`` branch), so an unknown that a netlist would show can be
-  hidden. No netlist was run in four states.
+* RTL simulation is optimistic about x (an ``if`` on an unknown condition takes the ``else``
+  branch), so the RTL runs can hide an unknown. The netlist runs below do not have that
+  optimism, but the kit's cell models can still be optimistic or pessimistic in places.
 * The monitor samples once at each rising edge, so a glitch to x between edges is not seen.
   ``scan_out`` is not checked, and ``ahb_hrdata`` only at the end of a read data phase.
 * A random known start state was not run, since it removes the unknowns that these runs look
@@ -170,10 +168,51 @@ Not checked
 Routed netlists
 ---------------
 
-The same runs were repeated on the routed netlists of commit 5a39a29 (runs 8 and 9), with the
-chain files of the placement, which the clock tree and hold repair leave in the same order::
+The runs were repeated on the routed netlists of commit 4cd9be4 (runs 10 and 11), with the
+chain files of the placement, which the clock tree and hold repair leave in the same order.
+Every chain shifts::
 
+    scan_shift: fbc_engine.v: 9500 scan flops, all in the chain file
     SCAN PASS: 4 chains
-    scan_shift: PASS fbc_engine, 4 chains of 2375 to 2376 flops in 6 s
+    scan_shift: PASS fbc_engine, 4 chains of 2375 to 2375 flops in 7 s
+    scan_shift: fbc_top.v: 2129 scan flops, all in the chain file
     SCAN PASS: 19 chains
-    scan_shift: PASS fbc_top, 19 chains of 141 to 2376 flops in 11 s
+    scan_shift: PASS fbc_top, 19 chains of 141 to 2375 flops in 11 s
+
+The four-state runs were made with the RTL and with the routed netlists
+(``make four-state FOUR_STATE_NETLIST=build/fbc_top/final/fbc_top.v``), which take the kit's
+cell models with the same 20 ps flop delay as the scan runs and the engine's routed netlist for
+all four engines. All nine RTL runs passed. Of the nine netlist runs, eight passed and
+``main_reset`` failed twice on the testbench's own check that the handshake outputs fall with
+``rst_n``::
+
+    ERROR: /work/main/tb/fbc_tb_pkg.sv:9: cycle 703: rst_n fell but rs_ready 1, axi_awvalid 0,
+    axi_wvalid 1, axi_bready 1 did not fall with it
+
+The check looked 1 ps after the fall, and in the netlist the outputs fall through the
+synchronizer's clear and the output gates, 20 ps later. No output was unknown. The check now
+waits 50 ps (commit 5591a70), and ``main_reset`` passes on the netlists:
+
+================= ========== ============= ============= ========== ================
+Run               clk edges  with AWVALID  with WVALID   hclk edges read data phases
+================= ========== ============= ============= ========== ================
+workload          3,042      80            2,560         1,216      14
+backpressure      4,147      464           2,873         1,658      14
+coder_wait        3,735      1,504         1,814         1,493      14
+main_reset        2,472      36            1,077         988        135
+fabric_reset      2,132      296           928           852        46
+config            3,372      53            1,024         1,348      114
+bus_errors        2,505      28            896           1,001      62
+content           3,507      76            2,218         1,402      112
+engine_order      8,235      167           5,412         3,293      341
+================= ========== ============= ============= ========== ================
+
+No unknown value was seen in any run. On a bad input, a copy of the routed top netlist with the
+``D`` pin of ``u_master.awvalid_reg`` tied to x, the netlist run failed as it should::
+
+    ERROR: /work/main/tb/fbc_tb_pkg.sv:9: cycle 38: unknown handshake output: rs_ready 0,
+    axi_awvalid x, axi_wvalid x, axi_bready 1
+    four_state: FAIL: workload: 50 unknown output values
+
+That bad input was made on the routed netlist of commit 5a39a29, on which the netlist run of
+``workload`` had passed.
