@@ -191,7 +191,7 @@ all four engines. All nine RTL runs passed. Of the nine netlist runs, eight pass
 
 The check looked 1 ps after the fall, and in the netlist the outputs fall through the
 synchronizer's clear and the output gates, 20 ps later. No output was unknown. The check now
-waits 50 ps (commit 5591a70), and ``main_reset`` passes on the netlists:
+waits 50 ps (commit 5591a70), and all nine netlist runs pass with it:
 
 ================= ========== ============= ============= ========== ================
 Run               clk edges  with AWVALID  with WVALID   hclk edges read data phases
