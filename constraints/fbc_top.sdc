@@ -154,17 +154,6 @@ if {$mode eq "layout"} {
   set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
-# Main reset
-# rst_n is asynchronous. It clears the reset synchronizer at once, and the synchronizer's output
-# gates rs_ready, axi_awvalid, axi_wvalid and axi_bready low with no clock edge, so that path is
-# timed through the clear pins.
-set ::sta_preset_clear_arcs_enabled 1
-
-# Bound every path from rst_n, its release at the synchronizer included, to one main clock period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# No clock launches rst_n, so it has no hold check.
-set_false_path -hold -from [get_ports rst_n]
-
 # Clock domain crossings
 # clk and hclk are asynchronous. Every crossing ends at a synchronizer's first stage or at held
 # data that a synchronized signal qualifies, and is bounded to one main clock period without a
@@ -187,6 +176,27 @@ proc registers {patterns} {
   }
   return $found
 }
+
+# Main reset
+# rst_n is asynchronous. It clears the reset synchronizer at once, and the synchronizer's output
+# gates rs_ready, axi_awvalid, axi_wvalid and axi_bready low with no clock edge, so that path is
+# timed through the clear pins.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Bound the fall of the gated handshake outputs to one main clock period. The release at the
+# synchronizer's clear pins is asynchronous, which its two stages resolve, so it has no check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {rs_ready axi_awvalid axi_wvalid axi_bready}]
+# No clock launches rst_n, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n]
+
+# A synchronizer's clear reaches the reset logic of the registers and clock gate enables behind
+# it, at the top and, in flat timing, inside the engines. Each register takes the reset at a clock
+# edge while the reset stays asserted for at least two edges, so these paths have no single-cycle
+# requirement. The timer also sees a clock edge launch a fall of the synchronizer's output into
+# the engines' clears, which cannot happen: the first stage's D is tied high, so once its clear is
+# released it reads 1 from the first edge on, the second stage then only takes 1s, and either
+# stage falls through its clear alone.
+set_false_path -through [all_registers -async_pins] -to [concat [all_registers -data_pins] [get_pins -quiet -hierarchical */ENA]]
 
 # Crossing endpoints
 set status_sync [registers u_regs.u_*_sync.stage1*]
