@@ -189,15 +189,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports 
 # No clock launches rst_n, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# A synchronizer's clear reaches the reset logic of the registers and clock gate enables behind
-# it, at the top and, in flat timing, inside the engines. Each register takes the reset at a clock
-# edge while the reset stays asserted for at least two edges, so these paths have no single-cycle
-# requirement. The timer also sees a clock edge launch a fall of the synchronizer's output into
-# the engines' clears, which cannot happen: the first stage's D is tied high, so once its clear is
-# released it reads 1 from the first edge on, the second stage then only takes 1s, and either
-# stage falls through its clear alone.
-set_false_path -through [all_registers -async_pins] -to [concat [all_registers -data_pins] [get_pins -quiet -hierarchical */ENA]]
-
 # Crossing endpoints
 set status_sync [registers u_regs.u_*_sync.stage1*]
 set request_sync [registers {u_copy.u_enable_sync.stage1* u_status.u_clear_sync.stage1*}]

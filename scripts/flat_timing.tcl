@@ -170,6 +170,22 @@ if {[string first fakeregfile $sdc_text] < 0} {
   puts "flat timing: derated the register files by 10 %"
 }
 
+# Cut the paths through the synchronizers' clears
+# The top's constraints turn on the clear arcs to time its gated handshake outputs, and in a flat
+# session that also opens the engines' synchronizers. A clear then reaches the reset logic of the
+# registers and clock gate enables behind it, which take the reset at a clock edge while it stays
+# asserted for at least two edges, so these paths have no single-cycle requirement. The timer
+# also sees a clock edge launch a fall of the top synchronizer's output into the engines' clears,
+# which cannot happen: the first stage's D is tied high, so once its clear is released it reads 1
+# from the first edge on, the second stage then only takes 1s, and either stage falls through its
+# clear alone. The top's own sign-off has no such path, since the engines' views hold no clear.
+set clear_pins [all_registers -async_pins]
+if {[llength $clear_pins] == 0} {
+  fail "no asynchronous set or clear pin found"
+}
+set_false_path -through $clear_pins -to [concat [all_registers -data_pins] [get_pins -hierarchical */ENA]]
+puts "flat timing: cut the paths through [llength $clear_pins] set and clear pins"
+
 set_propagated_clock [all_clocks]
 
 # Read the worst slack of each path group
