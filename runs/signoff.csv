@@ -19,16 +19,16 @@ fbc_top,bench_in_pixels_per_kcycle,8000
 fbc_top,bench_out_bytes_per_kcycle,16000
 fbc_top,bench_steady_end_ns,1716
 fbc_top,bench_steady_start_ns,692
-fbc_top,cell_area_um2,1829.88
+fbc_top,cell_area_um2,1819.61
 fbc_top,core_area_um2,71308.1
 fbc_top,die_area_um2,72469.9
-fbc_top,excepted_endpoints,2842
+fbc_top,excepted_endpoints,1614
 fbc_top,exceptions,14
-fbc_top,hold_slack_ns,0.006497
+fbc_top,hold_slack_ns,0.006383
 fbc_top,max_delays_ns,11
 fbc_top,period_ns,1
-fbc_top,power_mw,149.992
-fbc_top,setup_slack_ns,0.114974
-fbc_top,synth_cells,5242
-fbc_top,timed_endpoints,12034
-fbc_top,wire_length_um,202859
+fbc_top,power_mw,149.969
+fbc_top,setup_slack_ns,0.087225
+fbc_top,synth_cells,5214
+fbc_top,timed_endpoints,12030
+fbc_top,wire_length_um,202519
