@@ -2,7 +2,7 @@
 
 # Take the level, output folder and constraints
 lassign $argv level out sdc
-set_thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
+set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
 puts "synth: $level into $out"
 
 # Read the libraries
