@@ -5,6 +5,12 @@ BUILD ?= build
 THREADS ?= 4
 export THREADS
 
+# Thread counts of synthesis and layout
+# Their results repeat exactly only at a fixed thread count, so these do not follow THREADS.
+SYNTH_THREADS := 8
+LAYOUT_THREADS := 8
+export SYNTH_THREADS LAYOUT_THREADS
+
 include tools/tools.mk
 
 RTL := $(wildcard rtl/*.sv)
@@ -205,10 +211,13 @@ figures: views
 # the target fails if any of them fails.
 .PHONY: signoff
 
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: views final-engine abstract-engine final-top
 	@status=0; \
-	signoff run signoff/fbc_engine.toml || status=1; \
-	signoff run signoff/fbc_top.toml || status=1; \
+	signoff run signoff/fbc_engine.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/fbc_top.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift-engine SCAN_NETLIST_fbc_engine=$(BUILD)/fbc_engine/final/fbc_engine.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift-top SCAN_NETLIST_fbc_top=$(BUILD)/fbc_top/final/fbc_top.v \
 	  SCAN_NETLIST_fbc_engine=$(BUILD)/fbc_engine/final/fbc_engine.v || status=1; \

@@ -1,6 +1,6 @@
 # Layout settings shared by both levels
 
-set threads 4
+set threads 8
 
 # Libraries
 # LVT gives the flops and clock gates, SLVT the fastest logic, as in synthesis

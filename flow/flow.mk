@@ -2,7 +2,7 @@
 
 # The layout tool takes OpenROAD's command line. Pictures come from OpenROAD
 # itself, which reads the DEF of a stage.
-LAYOUT_THREADS = $(or $(THREADS),4)
+LAYOUT_THREADS ?= 8
 LAYOUT_TOOL = $(or $(PNR),openroad) -exit -no_splash -threads $(LAYOUT_THREADS)
 PICTURE_TOOL = openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

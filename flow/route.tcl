@@ -16,19 +16,27 @@ foreach {layer adjustment} $routing_adjustments {
 # Route globally
 # global_route fails on an overflow that it cannot clear, which stops the
 # stage before detailed routing.
+file delete -force $results/route/congestion.rpt
 global_route -congestion_report_file $results/route/congestion.rpt
 puts "global route: no overflow"
 
 # Read the congestion report
 # It lists the gcell edges over their adjusted capacity, which the router
-# may still fill from the capacity held back.
-set handle [open [require_file $results/route/congestion.rpt]]
-set congestion [read $handle]
-close $handle
-set crowded_edges [regexp -all -line {^violation type:} $congestion]
+# may still fill from the capacity held back. The router writes it only
+# when there is such an edge, and the stale copy was deleted above.
+set crowded_edges 0
 set worst_excess 0
-foreach {match excess} [regexp -all -inline -line {congestion:(\d+)$} $congestion] {
-  set worst_excess [expr {max($worst_excess, $excess)}]
+if {[file exists $results/route/congestion.rpt]} {
+  set handle [open $results/route/congestion.rpt]
+  set congestion [read $handle]
+  close $handle
+  set crowded_edges [regexp -all -line {^violation type:} $congestion]
+  foreach {match excess} [regexp -all -inline -line {congestion:(\d+)$} $congestion] {
+    set worst_excess [expr {max($worst_excess, $excess)}]
+  }
+  if {$crowded_edges == 0} {
+    error "congestion report without a gcell edge: $results/route/congestion.rpt"
+  }
 }
 puts "congestion: $crowded_edges gcell edges over the adjusted capacity, by $worst_excess tracks at most"
 

@@ -13,8 +13,8 @@ set corners [list $corner]
 source [file join $flow_dir common.cfg.tcl]
 source [file join $flow_dir $design.cfg.tcl]
 
-if {[info exists ::env(THREADS)]} {
-  set threads $::env(THREADS)
+if {[info exists ::env(LAYOUT_THREADS)]} {
+  set threads $::env(LAYOUT_THREADS)
 }
 set_thread_count $threads
 
