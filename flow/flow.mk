@@ -113,27 +113,22 @@ $(eval $(call layout_rules,fbc_top,$(ENGINE_ABSTRACT)/fbc_engine.lef $(ENGINE_AB
 # The top's tree and repairs time the engines at every corner
 $(LAYOUT_BUILD)/fbc_top/cts/fbc_top.odb: $(ENGINE_ABSTRACT)/fbc_engine_typical.lib $(ENGINE_ABSTRACT)/fbc_engine_fast.lib
 
-# Engine abstract for the top from the routed engine, one corner a session
-$(ENGINE_ABSTRACT)/fbc_engine.lef $(ENGINE_ABSTRACT)/fbc_engine_slow.lib: $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.odb flow/abstract.tcl
-	$(call run_layout,fbc_engine,abstract,abstract_slow,FLOW_CORNER=slow)
-
-$(ENGINE_ABSTRACT)/fbc_engine_fast.lib: $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.odb flow/abstract.tcl
-	$(call run_layout,fbc_engine,abstract,abstract_fast,FLOW_CORNER=fast)
-
-$(ENGINE_ABSTRACT)/fbc_engine_typical.lib: $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.odb flow/abstract.tcl
-	$(call run_layout,fbc_engine,abstract,abstract_typical,FLOW_CORNER=typical)
-
-# Top abstract for chip integration, one corner a session
+# Abstract of a routed level, one corner a session
+# The engine's is the top's view of it, and the top's goes to chip integration.
 TOP_ABSTRACT := $(LAYOUT_BUILD)/fbc_top/abstract
 
-$(TOP_ABSTRACT)/fbc_top.lef $(TOP_ABSTRACT)/fbc_top_slow.lib: $(LAYOUT_BUILD)/fbc_top/final/fbc_top.odb flow/abstract.tcl
-	$(call run_layout,fbc_top,abstract,abstract_slow,FLOW_CORNER=slow)
+define abstract_rules
+$(2)/$(1).lef $(2)/$(1)_slow.lib: $(LAYOUT_BUILD)/$(1)/final/$(1).odb flow/abstract.tcl
+	$$(call run_layout,$(1),abstract,abstract_slow,FLOW_CORNER=slow)
 
-$(TOP_ABSTRACT)/fbc_top_fast.lib: $(LAYOUT_BUILD)/fbc_top/final/fbc_top.odb flow/abstract.tcl
-	$(call run_layout,fbc_top,abstract,abstract_fast,FLOW_CORNER=fast)
+$(foreach corner,typical fast,
+$(2)/$(1)_$(corner).lib: $(LAYOUT_BUILD)/$(1)/final/$(1).odb flow/abstract.tcl
+	$$(call run_layout,$(1),abstract,abstract_$(corner),FLOW_CORNER=$(corner))
+)
+endef
 
-$(TOP_ABSTRACT)/fbc_top_typical.lib: $(LAYOUT_BUILD)/fbc_top/final/fbc_top.odb flow/abstract.tcl
-	$(call run_layout,fbc_top,abstract,abstract_typical,FLOW_CORNER=typical)
+$(eval $(call abstract_rules,fbc_engine,$(ENGINE_ABSTRACT)))
+$(eval $(call abstract_rules,fbc_top,$(TOP_ABSTRACT)))
 
 # Hand-off views of each level
 # Each level gets its GDS, abstract LEF, Liberty at three corners, netlist, SPEF and the

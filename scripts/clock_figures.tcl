@@ -1,24 +1,7 @@
 # Clock arrival of the top and its engines
 
-# Report a failed check and stop
-proc fail {message} {
-  puts "clock figures: FAIL: $message"
-  exit 1
-}
-
-proc require_file {path} {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-  return $path
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
+set flat_label "clock figures"
+source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 set corner [setting FIG_CORNER]
 set top_dir [setting FIG_TOP]
@@ -26,7 +9,6 @@ set engine_dir [setting FIG_ENGINE]
 set views_dir [setting FIG_VIEWS]
 set out_dir [setting FIG_OUT]
 set engines [setting FIG_ENGINES]
-set nldm [file join [setting FLOW_HOME] platforms asap7 lib NLDM]
 set figures_path [file join $out_dir clock_$corner.txt]
 
 if {$corner ni {SS FF}} {
@@ -36,118 +18,13 @@ file mkdir $out_dir
 file delete $figures_path
 puts "clock figures: $corner into $out_dir"
 
-# Read the cells, then the memories
-# The first file read sets the units, so a cell library must come before the memories' views.
-set started [clock seconds]
-foreach vt {LVT SLVT} {
-  foreach {group date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-    set name asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
-    if {$group ne "SEQ"} {
-      append name .gz
-    }
-    read_liberty [require_file [file join $nldm $name]]
-  }
-}
+# Read the views, both final netlists and their parasitics
 set top_memories {fakeram_256x128}
 set engine_memories {fakeregfile_64x64 fakeregfile_128x64}
-foreach memory [concat $top_memories $engine_memories] {
-  read_liberty [require_file [file join $views_dir $memory.lib]]
-}
-puts "clock figures: liberty read ([expr {[clock seconds] - $started}] s)"
-
-# Read and link the final netlists
-read_verilog [require_file [file join $engine_dir fbc_engine.v]]
-read_verilog [require_file [file join $top_dir fbc_top.v]]
-if {![link_design fbc_top]} {
-  fail "fbc_top does not link"
-}
-foreach engine $engines {
-  set cell [get_cells -quiet $engine]
-  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "fbc_engine"} {
-    fail "$engine is not an instance of fbc_engine"
-  }
-}
-set placed [lmap cell [get_cells -quiet -filter "ref_name == fbc_engine" *] {get_full_name $cell}]
-if {[lsort $placed] ne [lsort $engines]} {
-  fail "the top holds the engines [lsort $placed], not [lsort $engines]"
-}
-puts "clock figures: linked fbc_top with [llength [get_cells -hierarchical *]] instances"
-
-# Check that each parasitics file is of the design it is read for
-proc spef_design {path} {
-  set file [open $path]
-  set design ""
-  for {set line 0} {$line < 50 && [gets $file text] >= 0} {incr line} {
-    if {[regexp {^\*DESIGN\s+"([^"]*)"} $text -> design]} {
-      break
-    }
-  }
-  close $file
-  return $design
-}
-
-# Read the parasitics of the top and of every engine copy
-set top_spef [require_file [file join $top_dir fbc_top.spef]]
-if {[spef_design $top_spef] ne "fbc_top"} {
-  fail "$top_spef holds [spef_design $top_spef], not fbc_top"
-}
-read_spef $top_spef
-puts "clock figures: read $top_spef"
-set engine_spef [require_file [file join $engine_dir fbc_engine.spef]]
-if {[spef_design $engine_spef] ne "fbc_engine"} {
-  fail "$engine_spef holds [spef_design $engine_spef], not fbc_engine"
-}
-foreach engine $engines {
-  read_spef -path $engine $engine_spef
-  puts "clock figures: read $engine_spef for $engine"
-}
-
-# Check that every loaded net driver got its parasitics
-# Drivers of nets without a load are extracted as nothing and are listed, so only loaded ones count.
-set annotation_path [file join $out_dir annotation_$corner.rpt]
-report_parasitic_annotation -report_unannotated > $annotation_path
-set annotation_file [open $annotation_path]
-set annotation [split [read $annotation_file] \n]
-close $annotation_file
-
-proc has_load {name} {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1} {
-    set net [get_nets -quiet -of_objects $pin]
-  } elseif {[llength [get_ports -quiet $name]] == 1} {
-    set net [get_nets -quiet $name]
-  } else {
-    fail "cannot find the driver $name of $::annotation_path"
-  }
-  if {[llength $net] == 0 || $net eq "NULL"} {
-    return 0
-  }
-  set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
-  return [expr {$others > 1}]
-}
-
-set section ""
-set counts {}
-set missing {}
-foreach text $annotation {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $text -> count section]} {
-    dict set counts $section $count
-  } elseif {[string trim $text] ne ""} {
-    if {$section eq ""} {
-      fail "unparsed line in $annotation_path: $text"
-    }
-    if {[has_load [string trim $text]]} {
-      lappend missing "$section [string trim $text]"
-    }
-  }
-}
-if {![dict exists $counts unannotated] || ![dict exists $counts "partially unannotated"]} {
-  fail "$annotation_path lacks a driver count"
-}
-puts "clock figures: [dict get $counts unannotated] drivers without and [dict get $counts {partially unannotated}] with partial parasitics, [llength $missing] of them loaded"
-if {[llength $missing] > 0} {
-  fail "loaded drivers without full parasitics: [lrange $missing 0 9]"
-}
+read_flat_libraries $corner $views_dir
+link_flat_design [file join $top_dir fbc_top.v] [file join $engine_dir fbc_engine.v] $engines
+read_flat_parasitics [file join $top_dir fbc_top.spef] [file join $engine_dir fbc_engine.spef] $engines
+check_annotation [file join $out_dir annotation_$corner.rpt]
 
 # Read the top's functional constraints, with the trees built
 set ::clock_tree_built 1

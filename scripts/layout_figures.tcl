@@ -1,24 +1,7 @@
 # Layout figures of a routed level
 
-# Report a failed check and stop
-proc fail {message} {
-  puts "layout figures: FAIL: $message"
-  exit 1
-}
-
-proc require_file {path} {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-  return $path
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
+set flat_label "layout figures"
+source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 set level [setting FIG_LEVEL]
 if {$level ni {fbc_engine fbc_top}} {
