@@ -19,6 +19,7 @@ file delete $figures_path
 puts "clock figures: $corner into $out_dir"
 
 # Read the views, both final netlists and their parasitics
+set started [clock seconds]
 set top_memories {fakeram_256x128}
 set engine_memories {fakeregfile_64x64 fakeregfile_128x64}
 read_flat_libraries $corner $views_dir

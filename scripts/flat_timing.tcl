@@ -21,6 +21,7 @@ file mkdir $out_dir
 puts "flat timing: $mode at $corner into $out_dir"
 
 # Read the views, both netlists and their parasitics
+set started [clock seconds]
 read_flat_libraries $corner $views_dir
 link_flat_design [file join $top_dir layout final.v] [file join $engine_dir layout final.v] $engines
 read_flat_parasitics [file join $top_dir parasitics $corner.spef] [file join $engine_dir parasitics $corner.spef] $engines
