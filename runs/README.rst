@@ -23,6 +23,7 @@ Run Level      Commit     Stage     WNS (ps) TNS     Hold   Overflow DRC   Cells
 9   fbc_top    5a39a29    final     +109.0   0       +8.0   0        0     14,011     71,335
 10  fbc_engine 4cd9be4    final     +36.6    0       +5.4   0        0     41,223     14,024
 11  fbc_top    4cd9be4    final     +111.6   0       +6.8   0        0     13,956     71,308
+12  fbc_top    74a846c    final     +87.9    0       +5.4   0        0     13,718     71,308
 === ========== ========== ========= ======== ======= ====== ======== ===== ========== ===========
 
 Cells are placed cells without fill, decap and taps, as the sign-off placement check counts them.
@@ -42,6 +43,8 @@ Records
 * `Whole sign-off runs of the engine`_ (on run 8's layout)
 * `First whole sign-off run of the top`_ (on run 9's layout)
 * `Gate-level runs of the top`_ (runs 10 and 11, and the whole sign-off runs on them)
+* `Reset constraints and flat timing`_ (run 12 and the flat timing of runs 10 and 12)
+* `Whole build from a clean checkout`_ (``make signoff`` of commit 1c8a4ce)
 
 Trial placement and the candidate count
 ---------------------------------------
@@ -277,3 +280,61 @@ Surviving mutants, which the testbench does not catch:
 
 The clock, read-enable and clock-gate mutants change no value that simulation can see. The
 others are listed as weaknesses of the testbench.
+
+Reset constraints and flat timing
+---------------------------------
+
+Flat timing of runs 10 and 11 failed where each level alone passed: setup -458.3 ps in the
+``path delay`` group (shift, SS) and -422.7 ps on ``clk`` (func, SS). Both paths ran through an
+engine's reset synchronizer. The top's constraints turn on the clear arcs to time the gated
+handshake outputs, and in a flat session that also opens the engines' synchronizers:
+
+* the bound of every path from ``rst_n`` to one period then reached, through both
+  synchronizers' clears, the reset logic of every engine register;
+* a clock edge at the top's synchronizer seemed to launch a fall of its output into the engines'
+  clears and on to the engines' clock gate enables, which cannot happen, since either stage falls
+  through its clear alone.
+
+The bound from ``rst_n`` now covers only the four gated outputs, and the release at the
+synchronizer's clear pins has no check (commit 74a846c). The flat timing script cuts the paths
+through set and clear pins into register and clock gate enable inputs, with the reason and the
+proof; at the top's own sign-off those paths do not exist, and an exception there matched no
+path and failed the exceptions check until it moved into the script. Run 12 is the top's layout
+with these constraints. Its whole run with ``--record`` gives SIGNOFF PASS with 29 checks
+(``signoff_fbc_top.txt``); the engine's passing run of commit 4cd9be4 stands, since the engine
+is unchanged.
+
+==================== ============ ============
+Figure               Run 11       Run 12
+==================== ============ ============
+Setup slack (SS)     +115.0 ps    +87.2 ps
+Hold slack (FF)      +6.5 ps      +6.4 ps
+Power                150.0 mW     150.0 mW
+Static drop          1.500 %      1.500 %
+Register skew        27.5 ps      25.7 ps
+Port register skew   9.1 ps       5.0 ps
+Placed cells         13,956       13,718
+Hold buffers         3,975        3,723
+==================== ============ ============
+
+The top's worst setup path is now an AXI input, from ``axi_awready`` to the write master's
+outstanding burst count, at +87.9 ps in the flow's own report.
+
+Whole build from a clean checkout
+---------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was run in a clean checkout of commit 1c8a4ce
+with an empty build folder and an empty home folder. A first attempt, on commit e5e3207,
+stopped at the top's routing: the router writes its congestion report only when some gcell edge
+is over its adjusted capacity, and the earlier builds in the working tree had read a stale copy.
+The route stage now deletes the old report and counts no crowded edge when none is written. The
+same commit fixed the synthesis and layout thread counts at 8, since the working tree's top
+(run 12) had been laid out at 10 threads; the clean build at 8 gave the same figures to the last
+digit, so no difference from the thread count was seen.
+
+The run rebuilt both levels and gave ``SIGNOFF PASS fbc_engine`` (27 checks) and ``SIGNOFF PASS
+fbc_top`` (29 checks). It wrote the same rows to ``runs/signoff.csv`` as the runs on the working
+tree, so the layouts equal runs 10 and 12. The project's own checks all passed on its routed
+netlists: scan shift of the 4 and 19 chains, the four-state run of ``workload`` on the RTL and
+on the netlists, flat timing in both modes at SS and FF (``flat_timing.rst``), the layout and
+clock figures (``figures.txt``) and the hand-off views.

@@ -23,6 +23,11 @@ and corner (SS, FF), and each session runs ``scripts/flat_timing.tcl``, which do
 * sets ``::clock_tree_built`` and ``SIGNOFF_MODE``, reads ``constraints/fbc_top.sdc``, adds the
   10 % derate of the register files, which the top's constraints do not name, and propagates
   the clocks;
+* cuts the paths through the set and clear pins of the reset synchronizers into register and
+  clock gate enable inputs. The top's constraints turn on the clear arcs to time the gated
+  handshake outputs, and in a flat session that also opens the engines' synchronizers, which the
+  engines' views at the top's own sign-off do not hold. The script gives the reason and the
+  proof that a clock edge cannot make a synchronizer's output fall;
 * writes the worst setup and hold slack of each path group and the five worst paths of each
   group, for the whole design, for paths between engine registers and for paths through an
   engine's pins.
@@ -40,85 +45,49 @@ net by net before it accepts them.
 Results
 -------
 
-The run was made on commit 4bec4a1 with the script and make target of commit 1669ea9 (whose
-script differs in one comment line), with ``FLAT_JOBS=4 FLAT_THREADS=1``. It read these sign-off
+The run of record is the ``make signoff`` of a clean checkout of commit 1c8a4ce, whose layouts
+equal runs 10 and 12 (``README.rst``), with ``FLAT_JOBS=1`` and 8 threads. It read these sign-off
 outputs:
 
 ============================================== ============ =================================
 File                                           SHA-256      Written by
 ============================================== ============ =================================
-``build/signoff/fbc_top/layout/final.v``       768c23fd0940 top's whole run, from its DEF
-``build/signoff/fbc_engine/layout/final.v``    1a8110f8c59f engine's whole (passing) run
-``build/signoff/fbc_top/parasitics/*.spef``    a90825c72c8e top's whole run
-``build/signoff/fbc_engine/parasitics/*.spef`` 96db6fca7c2e engine's whole run
+``build/signoff/fbc_top/layout/final.v``       42622d3a9239 top's whole run, from its DEF
+``build/signoff/fbc_engine/layout/final.v``    b1f38aaac2cb engine's whole run
+``build/signoff/fbc_top/parasitics/SS.spef``   ce69ee6559db top's whole run
+``build/signoff/fbc_engine/parasitics/SS.spef`` c811916cf3e1 engine's whole run
 ============================================== ============ =================================
 
 Sign-off writes the same extraction for every corner, so SS and FF read the same file at each
-level. A functional session took 856 to 881 s and a shift session about 400 s, on one thread.
+level. A functional session took 418 to 473 s and a shift session about 220 s. The annotation
+report lists 475 drivers without parasitics, none of them with a load.
 
-Worst slack in ps, flat and at each level's own sign-off:
-
-===== ====== ========== ========= ============ =========== ========= ==========
-Mode  Corner Flat setup Flat hold Engine setup Engine hold Top setup Top hold
-===== ====== ========== ========= ============ =========== ========= ==========
-func  SS     +65.1      +14.6     +65.1        +14.6       +113.5    +22.5
-func  FF     +260.9     +4.8      +261.1       +4.7        +272.2    +7.2
-shift SS     +217.6     +25.5     +9,065.1     +14.6       +217.6    +22.5
-shift FF     +554.7     +7.0      +9,261.1     +4.7        +554.7    +7.2
-===== ====== ========== ========= ============ =========== ========= ==========
-
-No slack is negative, and every session passed. Flat timing gives the engine's own worst
-setup path (``recip_q[14]`` to ``level_q[166]`` in the quantizer) at the same +65.1 ps in all
-four copies, and the engine's worst hold within 0.1 ps, so the top's clock tree costs the
-engines nothing at these corners. The worst shift setup is the bound on paths from ``rst_n``
-(the ``path delay`` group), as at the top's own sign-off, because the 10 ns shift clock leaves
-every clocked path far behind.
-
-By path group and by place:
+Worst slack in ps by path group and by place:
 
 =================== ============ =========== ============ =========== ============ ============
 Group               func SS      func FF     shift SS     shift FF    func SS      func FF
                     setup        setup       setup        setup       hold         hold
 =================== ============ =========== ============ =========== ============ ============
-``clk``             +65.1        +260.9      +9,092.7     +9,449.0    +14.6        +4.8
-``hclk``            +1,001.2     +1,194.3    +8,510.2     +8,696.3    +30.2        +9.5
-``path delay``      +185.6       +293.3      +217.6       +554.7      none         none
-Inside engines      +65.1        +446.0      +9,092.7     +9,479.7    +14.6        +4.8
-Across the boundary +232.1       +417.8      +9,262.7     +9,449.0    +61.8        +26.8
+``clk``             +51.8        +238.4      +9,053.5     +9,464.8    +20.5        +4.9
+``hclk``            +985.8       +1,193.2    +8,562.0     +8,726.5    +25.0        +6.4
+``path delay``      +146.1       +276.6      +696.1       +826.6      none         none
+Inside engines      +51.8        +444.3      +9,053.5     +9,464.8    +20.4        +4.9
+Across the boundary +237.2       +423.6      +9,449.1     +9,664.6    +73.7        +32.4
 =================== ============ =========== ============ =========== ============ ============
 
-The worst functional setup path at SS ends as follows (``func_SS/setup.rpt``)::
+Shift at SS and FF has hold +25.5 and +8.4 ps. No slack is negative, and every session passed.
+The worst functional setup path is the engine's own quantizer path (``recip_q[0]`` to
+``level_q[95]`` in ``u_engine0``) at +51.8 ps, as at the engine's sign-off (+51.7 ps), and the
+worst hold path is inside an engine's output FIFO (``pair_data[4][98]`` to ``pair_data[3][97]``)
+at +4.9 ps, as at the engine's sign-off, so the top's clock tree costs the engines nothing at
+these corners. The ``path delay`` group is the bound from ``rst_n`` to the gated handshake
+outputs.
 
-    Startpoint: u_engine0/u_coder.u_quantizer.recip_q[14]$_DFF_P_
-    Endpoint: u_engine0/u_coder.u_quantizer.level_q[166]$_DFF_P_
-                      353.0 1353.0   clock network delay (propagated)
-                      -30.0 1323.0   clock uncertainty
-                       43.5 1366.6   clock reconvergence pessimism
-                      -22.7 1343.9   library setup time
-                            1343.9   data required time
-                            -1278.8   data arrival time
-                              65.1   slack (MET)
+The scripts of commit 594f041, which share their reading with the figure script, gave the same
+slack on runs 10 and 12 in the working tree for func SS, func FF and shift SS.
 
-The worst hold path at FF is a scan input inside an engine (``func_FF/hold.rpt``)::
-
-    Startpoint: u_engine1/u_level1.ll1_coef[13]$_DFFE_PP_
-    Endpoint: u_engine1/u_level1.horizontal_detail_q[3]$_DFFE_PP_
-         2    2.5   20.5   31.8  239.8 v u_engine1/u_level1.ll1_coef[13]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
-                             235.2   data required time
-                            -240.0   data arrival time
-                               4.7   slack (MET)
-
-The worst paths across the boundary come from the scan ports to the first flop of an engine
-chain, for example at FF (``func_FF/boundary_hold.rpt``)::
-
-    Startpoint: scan_in[15] (input port clocked by clk)
-    Endpoint: u_engine3/u_coder.bank_data[193]$_DFF_P_
-     1    0.6    5.7   21.3  255.2 v u_engine3/hold3327/Y (BUFx2_ASAP7_75t_L)
-                64.5   15.6  299.8 v u_engine3/u_coder.bank_data[193]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
-                              26.8   slack (MET)
-
-Failing run on a bad input
---------------------------
+Failing runs
+------------
 
 ``make flat-timing-func-SS`` was run once with ``FLAT_ENGINE`` pointing at a scratch folder in
 ``build/flat_timing_bad/`` whose ``parasitics/SS.spef`` is the top's file, so every engine copy
@@ -127,10 +96,19 @@ from make::
 
     flat timing: read build/signoff/fbc_top/parasitics/SS.spef
     flat timing: FAIL: build/flat_timing_bad/engine/parasitics/SS.spef holds fbc_top, not fbc_engine
-    make: *** [Makefile:162: flat-timing-func-SS] Error 1
 
-The failure on negative slack was not exercised by a bad input, because no session had negative
-slack.
+The failure on negative slack was seen on runs 10 and 11 under the earlier reset constraints,
+whose bound on every path from ``rst_n`` reached through both synchronizers' clears into the
+engines (``README.rst``, record "Reset constraints and flat timing")::
+
+    flat timing: shift SS setup   -458.3 ps  hold     25.5 ps  engines   9053.5 / 25.5 ps  boundary   -458.3 / 85.9 ps  FAIL (351 s)
+    flat timing: func  SS setup   -458.3 ps  hold     20.4 ps  engines     51.8 / 20.4 ps  boundary   -458.3 / 72.9 ps  FAIL (700 s)
+
+With the bound narrowed to the gated outputs but before the cut through the clears, func SS
+still failed on a clock edge at the top's synchronizer reaching the engines' clock gate enables
+through their clears::
+
+    flat timing: func  SS setup   -138.3 ps  hold     20.4 ps  engines     51.8 / 20.4 ps  boundary   -138.3 / 72.9 ps  FAIL (620 s)
 
 Not checked
 -----------
@@ -143,10 +121,9 @@ Not checked
   the reference pin, and with it every port budget, can differ from that of the top's own
   sign-off.
 * Each report holds the five worst paths of a group. The top's own worst port path at
-  sign-off (``axi_awready`` to ``u_master.outstanding[2]``, +113.5 ps) and the worst functional
+  sign-off (``axi_awready`` to the write master's outstanding count) and the worst functional
   path between the top's registers and an engine are not among them, so their flat slack is not
   recorded here, although it is no worse than the group's worst.
 * The engine's own port budgets do not apply flat, because its ports are timed as real paths.
-* The top's sign-off run that wrote these inputs ended in FAIL on its gate-level simulation
-  check, with its slack check passing. That failure does not touch the netlist or parasitics
-  read here.
+* The cut through the synchronizers' set and clear pins also hides any real path through
+  them into a register or clock gate enable. The only such cells are the reset synchronizers.
