@@ -13,34 +13,38 @@ packer.
 
 Both levels are taken through synthesis, floorplan, power grid, scan, placement, clock tree,
 routing and GDS, and both give **SIGNOFF PASS** in whole runs of the sign-off command
-(`runs/signoff_fbc_engine.txt`, `runs/signoff_fbc_top.txt`). The project's own checks pass on
-the routed netlists: scan shift of every chain, the four-state runs, flat timing across both
-levels, and the layout and clock figures. The RTL is frozen. The cell count stays above the
-plan (see `signoff/pending`).
+(`runs/signoff_fbc_engine.txt`, `runs/signoff_fbc_top.txt`). `make signoff` was run end to end
+in a clean checkout of commit 1c8a4ce: it rebuilt both levels with the same figures as runs 10
+and 12, gave SIGNOFF PASS at both levels, and the project's own checks on the routed netlists
+passed (scan shift of every chain, the four-state runs, flat timing across both levels, the
+layout and clock figures, the hand-off views). The RTL is frozen. The cell count stays above
+the plan (see `signoff/pending`).
 
 ## Targets and results
 
-Figures come from the layouts of commit 4cd9be4 (runs 10 and 11 in `runs/README.rst`) and the
-whole sign-off runs of both levels on them, unless the row says otherwise.
+Figures come from the engine's layout of commit 4cd9be4 and the top's of commit 74a846c (runs 10
+and 12 in `runs/README.rst`) and the whole sign-off runs of both levels on them, unless the row
+says otherwise. The engine's RTL and constraints are the same in both commits.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Input rate | 7,960 pixels a kcycle or more | 8,000 | testbench `workload` | met |
 | Output rate | 15,920 bytes a kcycle or more | 16,000 | testbench `workload` | met |
 | Testbench, gate-level runs, coverage | all pass, 90 % | 9 of 9 runs, 18 of 18 gate-level runs and 100 % lines and branches at both levels | sign-off of both levels | met |
-| Main clock at SS, both modes, 5 % OCV | no negative setup slack | engine +51.7 ps, top +115.0 ps | sign-off of both levels | met |
-| Hold at FF | no negative hold slack | engine +4.9 ps, top +6.5 ps | sign-off of both levels | met |
-| Flat timing of both levels, both modes | no negative slack | see `runs/flat_timing.rst` | `make flat-timing` | met |
-| SLVT share | 25 % of cells at most | engine 1.9 %, top 2.5 %, chip 1.9 % | `make figures` | met |
-| Starting utilization of each engine | 56 % | 55.9 % (engine 120.5 x 120.7 um) | `make figures` | met |
-| Channels between partitions | 10 um at most | 5.36 um north to south (top die 291.1 x 248.9 um, 72,470 um2) | `make figures`, sign-off | met |
-| Placed cells | about 108,000 | 178,848 routed (4 x 41,223 + 13,956) | runs 10, 11 | open |
+| Main clock at SS, both modes, 5 % OCV | no negative setup slack | engine +51.7 ps, top +87.2 ps | sign-off of both levels | met |
+| Hold at FF | no negative hold slack | engine +4.9 ps, top +6.4 ps | sign-off of both levels | met |
+| Flat timing of both levels, both modes | no negative slack | setup +51.8 ps (func SS), hold +4.9 ps (func FF) | `runs/flat_timing.rst` | met |
+| SLVT share | 25 % of cells at most | engine 1.9 %, top 2.0 %, chip 1.9 % | `runs/figures.txt` | met |
+| Starting utilization of each engine | 56 % | 55.9 % (engine 120.5 x 120.7 um) | `runs/figures.txt` | met |
+| Channels between partitions | 10 um at most | 5.36 um north to south (top die 291.1 x 248.9 um, 72,470 um2) | `runs/figures.txt`, sign-off | met |
+| Placed cells | about 108,000 | 178,610 routed (4 x 41,223 + 13,718) | runs 10, 12 | open |
 | Static IR drop at peak power | 0.6 % engine, 1.8 % top | engine 0.312 % (33.8 mW), top 1.500 % (150.0 mW) | sign-off of both levels | met |
 | Equivalence and RTL match | proved | both levels | sign-off of both levels, CI | met |
 | Mutants caught | 85 % of all, 70 % of control | engine 26 of 30 and 18 of 20, top 27 of 30 and 18 of 20 | sign-off mutants | met |
 | DRC, LVS, routing, grid | clean | both levels clean | sign-off of both levels | met |
-| Register and port skew (ASAP7 bar 30 ps) | 30 ps at most | engine 13.6 and 7.4 ps, top 27.5 and 9.1 ps | sign-off of both levels | met |
-| Scan shift, four-state runs | every chain shifts, no unknown control output after reset | 4 and 19 chains; 9 of 9 RTL runs, 8 of 9 netlist runs | `runs/dft_and_x.rst` | see record |
+| Register and port skew (ASAP7 bar 30 ps) | 30 ps at most | engine 13.6 and 7.4 ps, top 25.7 and 5.0 ps | sign-off of both levels | met |
+| Clock skew across the engine boundary, flat | no target; reported | launch minus capture, top to engine -22.2 to +28.2 ps, engine to top -16.2 to +21.7 ps (SS and FF) | `runs/figures.txt` | reported |
+| Scan shift, four-state runs | every chain shifts, no unknown control output after reset | 4 and 19 chains; 9 of 9 runs on the RTL and on the routed netlists | `runs/dft_and_x.rst` | met |
 
 Cells by level and unit, at the first synthesis (four candidates, commit c518983), after
 `NUM_STEPS` was set to 3 and at placement (CI run of commit 4453fd4, runs 6 and 7):
@@ -67,8 +71,8 @@ run that decided something are in `runs/README.rst`.
 * Sign-off reads copies of the memories' Liberty views without their power figures, because it
   adds the specification's memory power estimate to what a view states, and the kit's views
   state 5.4 mW of placeholder clock-pin energy for each register file.
-* Hold repair adds 6,098 buffers to each engine and 3,975 to the top (runs 10 and 11), mostly on
-  scan shift paths, about 28,400 of the 70,800 routed cells above the plan.
+* Hold repair adds 6,098 buffers to each engine and 3,723 to the top (runs 10 and 12), mostly on
+  scan shift paths, about 28,100 of the 70,600 routed cells above the plan.
 
 ## What is closed and what is open
 
@@ -84,8 +88,7 @@ netlists (scan shift, four-state, flat timing, layout and clock figures), the ha
 
 Open: the cell count (above the plan even with `NUM_STEPS` at its least value of 3, mostly hold
 buffers on scan shift paths), the engine's thin hold margin (+4.9 ps at FF), and the surviving
-mutants listed in `runs/README.rst`. `make signoff` has not been run end to end as one command;
-its steps were run one by one on the layouts of commit 4cd9be4.
+mutants listed in `runs/README.rst`.
 
 RTL freeze: the RTL of commit 4cd9be4 is frozen. A later RTL change needs a reason from a
 report, a review or a failing test, given in its commit message and in `runs/README.rst`.
@@ -105,7 +108,7 @@ link to a folder outside the checkout if you want results kept elsewhere.
 | `make scan-shift-engine`, `make scan-shift-top`, `make four-state` | the scan shift simulation of every chain and the four-state run (`FOUR_STATE_NETLIST=build/fbc_top/final/fbc_top.v` runs the routed netlists) |
 | `make flat-timing`, `make figures` | flat timing of the routed top with its four engines, and the SLVT share, utilization, channels, clock arrival and skew at port registers and across the levels |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, the constraints of both modes, and the bump map |
-| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top, and the project's own checks: scan shift of the routed netlists, the four-state runs, flat timing, the figures and the hand-off views |
+| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and the project's own checks: scan shift of the routed netlists, the four-state runs, flat timing, the figures and the hand-off views; 84 minutes on 15 cores |
 | `make equiv-engine` | proof of the last engine netlist against the RTL |
 | `make early` | `signoff run --early` on both levels |
 
