@@ -1,0 +1,1 @@
+# Power grid figures of the routed levels
