@@ -11,7 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 TESTBENCH = ["fbc_tb_pkg.sv", "fbc_axi_slave.sv", "fbc_ahb_master.sv", "fbc_top_tb.sv"]
-MONITOR = ["fbc_x_monitor.sv", "fbc_x_bind.sv"]
+MONITOR = ["fbc_x_monitor.sv", "fbc_x_bind.sv", "fbc_cell_checks.sv"]
 SUMMARY = re.compile(r"^x_monitor: (\d+) clk edges \((\d+) with AWVALID, (\d+) with WVALID\) and (\d+) hclk edges "
                      r"\((\d+) read data phases\) checked, (\d+) unknown values$", re.M)
 
