@@ -3,9 +3,10 @@
 // Check the clock phase, test enable and idle state of a clock gate
 // The design clocks every register and memory on rising edges, so a cell whose clock pin rises
 // between the clk and hclk edges runs on the wrong phase. The runs hold scan_en at 0, so the test
-// enable must read 0 at every edge. While the design is idle only the transform gates open, for
-// the one cycle at each phase 0 in which a period could start, so a gate that opens twice within
-// eight clk cycles then runs a path with nothing to do.
+// enable must read 0 at every edge. While the design is idle the only clk gates that open are
+// the transform gates, for the one cycle at each phase 0 in which a period could start, so a clk
+// gate that opens twice within eight cycles then runs a path with nothing to do. The hclk gates
+// serve the register reads of that time and are not judged.
 module fbc_gate_check (
   input wire CLK,
   input wire ENA,
@@ -33,7 +34,7 @@ module fbc_gate_check (
   always @(posedge GCLK) begin
     if (cell_checks && $realtime != clk_rise && $realtime != hclk_rise)
       fail($sformatf("clock gate %m: gated clock rises at %0.3f ns, on no rising clk or hclk edge", $realtime));
-    if (cell_checks && design_quiet) begin
+    if (cell_checks && design_quiet && $realtime == clk_rise) begin
       if (idle_seen && clk_count - idle_open < 8)
         fail($sformatf("clock gate %m: opens %0d clk cycles apart while the design is idle", clk_count - idle_open));
       idle_open = clk_count;
