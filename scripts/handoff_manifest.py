@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+# Manifest of the hand-off folder
+import argparse
+import datetime
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# Name, for every file in the hand-off folder, the file it was copied from, the step that made it
+# and that step's log. A file that no rule below explains stops the manifest.
+
+LEVELS = ("fbc_engine", "fbc_top")
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
+
+def git(*words):
+    return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
+
+
+def stamp(path):
+    if not path.exists():
+        return "missing"
+    return datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+
+
+def origin(name, level, build):
+    """Source file, step and log of one hand-off file of a level"""
+    final = build / level / "final"
+    logs = build / level / "logs"
+    abstract = build / level / "abstract"
+    if name in (f"{level}.odb", f"{level}.def", f"{level}.v"):
+        return final / name, "layout final stage", logs / "final.log"
+    if name == f"{level}.gds":
+        return final / name, "layout GDS stream", logs / "gds.log"
+    if name == f"{level}.lef":
+        return abstract / name, "abstract, slow session", logs / "abstract_slow.log"
+    match = re.fullmatch(rf"{level}_(slow|typical|fast)\.lib", name)
+    if match:
+        return abstract / name, f"abstract, {match[1]} session", logs / f"abstract_{match[1]}.log"
+    match = re.fullmatch(rf"{level}_(func|shift)\.sdc", name)
+    if match:
+        return build / level / "handoff" / name, f"hand-off constraints, {match[1]} mode", logs / f"handoff_{match[1]}.log"
+    match = re.fullmatch(rf"{level}_(slow|typical|fast)\.spef", name)
+    if match:
+        corner = CORNERS[match[1]]
+        folder = build / "signoff" / level
+        return folder / "parasitics" / f"{corner}.spef", f"sign-off extraction, {corner}", folder / "report.json"
+    if level == "fbc_top" and name == "fbc_top.bumps.csv":
+        return Path("flow/fbc_top.bumps.csv"), f"committed bump map (last changed in {git('log', '-1', '--format=%h', '--', 'flow/fbc_top.bumps.csv')})", None
+    return None
+
+
+parser = argparse.ArgumentParser(description="manifest of the hand-off folder")
+parser.add_argument("--handoff", required=True, type=Path)
+parser.add_argument("--build", default="build", type=Path)
+parser.add_argument("--run", action="append", default=[], help="LEVEL=layout run, as the run records name it")
+args = parser.parse_args()
+
+runs = dict(item.split("=", 1) for item in args.run)
+commit = git("rev-parse", "--short=12", "HEAD")
+changed = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines() if line.strip()]
+tree = "clean" if not changed else f"{len(changed)} tracked files changed"
+
+lines = [
+    "Hand-off of Florissant-FBC",
+    "",
+    f"Written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')} "
+    f"from commit {commit} ({tree} at that time).",
+]
+for level in LEVELS:
+    run = runs.get(level, "").strip() or "not given (LAYOUT_RUN_" + level + ")"
+    signoff = args.build / "signoff" / level / "report.json"
+    verdict = json.loads(signoff.read_text()).get("verdict", "none") if signoff.exists() else "no report"
+    lines.append(f"{level}: layout {run}; sign-off verdict {verdict}, report written {stamp(signoff)}.")
+lines += [
+    "",
+    "The commit above is the checkout that copied the files. A layout file comes from the layout run",
+    "named for its level, whose commit can be older. SHA256SUMS holds the digests. The .odb files",
+    "are the layout tool's own databases, which other OpenROAD builds may not read, and the DEF",
+    "beside each holds the same layout.",
+    "",
+]
+
+# List the views of each level
+failed = False
+for level in LEVELS:
+    lines.append(f"{level}/")
+    folder = args.handoff / level
+    files = sorted(path.name for path in folder.iterdir()) if folder.is_dir() else []
+    if not files:
+        print(f"hand-off manifest: no files in {folder}", file=sys.stderr)
+        failed = True
+    for name in files:
+        found = origin(name, level, args.build)
+        if found is None:
+            print(f"hand-off manifest: no rule names the origin of {level}/{name}", file=sys.stderr)
+            failed = True
+            continue
+        source, step, log = found
+        made = f", record {log} of {stamp(log)}" if log else ""
+        lines.append(f"  {name:28} {step}: {source} of {stamp(source)}{made}")
+    lines.append("")
+
+# List the timing reports by session
+timing = args.handoff / "timing"
+lines.append("timing/")
+if not timing.is_dir():
+    lines.append("  (none)")
+else:
+    for path in sorted(timing.rglob("*")):
+        if path.is_dir():
+            continue
+        relative = path.relative_to(timing)
+        if len(relative.parts) == 3:
+            step = f"timing session {relative.parts[0]} {relative.parts[1].replace('_', ' ')}"
+        elif relative.parts[0] == "logs":
+            step = "timing session log"
+        else:
+            step = "make timing-reports, gathered"
+        lines.append(f"  {str(relative):40} {step}, {stamp(path)}")
+
+(args.handoff / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+print(f"hand-off manifest: {args.handoff / 'MANIFEST.txt'}")
+sys.exit(1 if failed else 0)
