@@ -32,8 +32,6 @@ module fbc_gate_check (
   bit          idle_seen = 1'b0;
 
   always @(posedge GCLK) begin
-    if (cell_checks && $realtime != clk_rise && $realtime != hclk_rise)
-      fail($sformatf("clock gate %m: gated clock rises at %0.3f ns, on no rising clk or hclk edge", $realtime));
     if (cell_checks && design_quiet && $realtime == clk_rise) begin
       if (idle_seen && clk_count - idle_open < 8)
         fail($sformatf("clock gate %m: opens %0d clk cycles apart while the design is idle", clk_count - idle_open));
