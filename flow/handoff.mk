@@ -3,7 +3,7 @@
 # Hand-off views of each level
 # Each level gets its final database and DEF, GDS, abstract LEF, Liberty at three corners,
 # netlist, SPEF at three corners and the constraints of both modes as the timer reads them. The
-# hand-off folder also holds a manifest and a list of checksums.
+# hand-off folder also holds the timing reports, a manifest and a list of checksums.
 HANDOFF := $(LAYOUT_BUILD)/handoff
 
 define handoff_rules
@@ -48,7 +48,7 @@ HANDOFF_fbc_top := $(addprefix $(LAYOUT_BUILD)/fbc_top/final/fbc_top.,odb def gd
 LAYOUT_RUN_fbc_engine ?=
 LAYOUT_RUN_fbc_top ?=
 
-# Copy the views, then list and sum every file
+# Copy the views, build the timing reports, then list and sum every file
 handoff: $(HANDOFF_fbc_engine) $(HANDOFF_fbc_top)
 	@rm -rf $(HANDOFF)/fbc_engine $(HANDOFF)/fbc_top $(HANDOFF)/MANIFEST.txt $(HANDOFF)/SHA256SUMS
 	@mkdir -p $(HANDOFF)/fbc_engine $(HANDOFF)/fbc_top
@@ -56,7 +56,77 @@ handoff: $(HANDOFF_fbc_engine) $(HANDOFF_fbc_top)
 	cp $(HANDOFF_fbc_top) $(HANDOFF)/fbc_top/
 	cp flow/fbc_top.bumps.csv $(HANDOFF)/fbc_top/
 	@status=0; \
+	$(MAKE) --no-print-directory timing-reports || status=1; \
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(LAYOUT_BUILD) \
 	  --run fbc_engine="$(LAYOUT_RUN_fbc_engine)" --run fbc_top="$(LAYOUT_RUN_fbc_top)" || status=1; \
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS || status=1; \
 	echo "hand-off views in $(HANDOFF): $$(wc -l < SHA256SUMS) files, see MANIFEST.txt"; exit $$status
+
+# Timing reports of both modes
+# Each level alone (the top with the engine's timing views) and the top flat with its four
+# engines, in functional and shift mode at SS and FF, one sta session each, on sign-off's
+# extraction where it belongs to the final layout.
+TIMING_OUT := $(HANDOFF)/timing
+TIMING_KIT := $(LAYOUT_BUILD)/timing_kit
+TIMING_SCOPES := fbc_engine fbc_top flat
+TIMING_RUNS := $(foreach scope,$(TIMING_SCOPES),$(foreach mode,func shift,$(foreach corner,SS FF,$(scope)/$(mode)_$(corner))))
+TIMING_THREADS ?= $(THREADS)
+TIMING_VIEWS := $(addprefix $(LAYOUT_BUILD)/views/,fakeregfile_64x64.lib fakeregfile_128x64.lib fakeram_256x128.lib)
+TIMING_LEVEL_INPUTS = $(LAYOUT_BUILD)/$(1)/final/$(1).def $(LAYOUT_BUILD)/$(1)/final/$(1).v $(LAYOUT_BUILD)/$(1)/final/$(1).spef \
+  $(wildcard $(LAYOUT_BUILD)/signoff/$(1)/report.json)
+TIMING_INPUTS_fbc_engine := $(call TIMING_LEVEL_INPUTS,fbc_engine) constraints/fbc_engine.sdc
+TIMING_INPUTS_fbc_top := $(call TIMING_LEVEL_INPUTS,fbc_top) constraints/fbc_top.sdc $(ENGINE_ABSTRACT)/fbc_engine_slow.lib \
+  $(ENGINE_ABSTRACT)/fbc_engine_fast.lib
+TIMING_INPUTS_flat := $(call TIMING_LEVEL_INPUTS,fbc_top) $(call TIMING_LEVEL_INPUTS,fbc_engine) constraints/fbc_top.sdc
+
+# Sequential libraries that time the registers behind held clock gates
+# The kit's clock gate gives its clock arc the condition "ENA or not ENA and SE", and OpenSTA
+# then passes no clock through a gate whose enable or test enable is held high. In shift mode
+# that left 18,121 of the engine's 20,098 endpoints untimed. The sessions read copies of the
+# sequential libraries without that condition, and links to the kit's other libraries.
+$(TIMING_KIT)/libraries.txt: $(wildcard $(NLDM)/asap7sc7p5t_SEQ_*.lib)
+	@rm -rf $(TIMING_KIT) && mkdir -p $(TIMING_KIT)/platforms/asap7/lib/NLDM
+	@for file in $(NLDM)/*; do \
+	  case $$(basename $$file) in \
+	    asap7sc7p5t_SEQ_*.lib) \
+	      awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational_fall;/ { removed++; next } \
+	        { previous = $$0; print } END { if (!removed) exit 1; print FILENAME ": " removed " conditions removed" > "/dev/stderr" }' \
+	        $$file > $(TIMING_KIT)/platforms/asap7/lib/NLDM/$$(basename $$file) || \
+	        { echo "timing reports: no clock gate condition found in $$file"; exit 1; } ;; \
+	    *) ln -s $$file $(TIMING_KIT)/platforms/asap7/lib/NLDM/ ;; \
+	  esac; \
+	done 2> $(TIMING_KIT)/removed.txt
+	@cat $(TIMING_KIT)/removed.txt
+	@ls $(TIMING_KIT)/platforms/asap7/lib/NLDM > $@
+
+# One session of a scope, mode and corner
+# verdict.txt stands only when the session made every report and found no negative slack.
+define timing_rules
+$(TIMING_OUT)/$(1)/$(2)_$(3)/verdict.txt: $$(TIMING_INPUTS_$(1)) $(TIMING_KIT)/libraries.txt $(TIMING_VIEWS) \
+  scripts/timing_reports.tcl scripts/flat_design.tcl scripts/signoff_layout.py
+	@mkdir -p $(TIMING_OUT)/logs; rm -f $$@
+	@echo "timing reports: $(1) $(2) $(3)"
+	@{ FLOW_HOME=$(abspath $(TIMING_KIT)) TIMING_SCOPE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_BUILD=$(LAYOUT_BUILD) \
+	  TIMING_VIEWS=$(LAYOUT_BUILD)/views TIMING_OUT=$$(@D) \
+	  sta -no_splash -threads $(TIMING_THREADS) -exit scripts/timing_reports.tcl; \
+	  echo $$$$? > $(TIMING_OUT)/logs/$(1)_$(2)_$(3).rc; } 2>&1 | tee $(TIMING_OUT)/logs/$(1)_$(2)_$(3).log | grep --line-buffered -v '^Warning' || true
+	@[ "$$$$(cat $(TIMING_OUT)/logs/$(1)_$(2)_$(3).rc)" = 0 ] || { rm -f $$@; exit 1; }
+endef
+
+$(foreach scope,$(TIMING_SCOPES),$(foreach mode,func shift,$(foreach corner,SS FF, \
+  $(eval $(call timing_rules,$(scope),$(mode),$(corner))))))
+
+.PHONY: timing-reports
+
+# Run every session, then gather the verdicts and summaries
+timing-reports:
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(foreach run,$(TIMING_RUNS),$(TIMING_OUT)/$(run)/verdict.txt) || status=1; \
+	for run in $(TIMING_RUNS); do \
+	  if [ -f $(TIMING_OUT)/$$run/verdict.txt ]; then cat $(TIMING_OUT)/$$run/verdict.txt; \
+	  else grep -h ': FAIL' $(TIMING_OUT)/logs/$$(echo $$run | tr / _).log 2>/dev/null || echo "$$run: FAIL: no report"; status=1; fi; \
+	done > $(TIMING_OUT)/verdicts.txt; \
+	{ cat $(TIMING_OUT)/verdicts.txt; \
+	  for run in $(TIMING_RUNS); do [ -f $(TIMING_OUT)/$$run/summary.txt ] && { echo; cat $(TIMING_OUT)/$$run/summary.txt; }; done; \
+	} > $(TIMING_OUT)/summary.txt; \
+	cat $(TIMING_OUT)/verdicts.txt; echo "timing reports: $(TIMING_OUT)/summary.txt"; exit $$status
