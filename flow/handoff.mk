@@ -116,7 +116,7 @@ endef
 $(foreach scope,$(TIMING_SCOPES),$(foreach mode,func shift,$(foreach corner,SS FF, \
   $(eval $(call timing_rules,$(scope),$(mode),$(corner))))))
 
-.PHONY: timing-reports
+.PHONY: timing-reports timing-excerpt
 
 # Run every session, then gather the verdicts and summaries
 timing-reports:
@@ -130,3 +130,10 @@ timing-reports:
 	  for run in $(TIMING_RUNS); do [ -f $(TIMING_OUT)/$$run/summary.txt ] && { echo; cat $(TIMING_OUT)/$$run/summary.txt; }; done; \
 	} > $(TIMING_OUT)/summary.txt; \
 	cat $(TIMING_OUT)/verdicts.txt; echo "timing reports: $(TIMING_OUT)/summary.txt"; exit $$status
+
+# Excerpt of the timing reports for the run records
+# TIMING_LAYOUTS names the layout runs that the reports read.
+TIMING_LAYOUTS ?=
+
+timing-excerpt:
+	$(PYTHON) scripts/timing_excerpt.py --timing $(TIMING_OUT) --layouts "$(TIMING_LAYOUTS)" --out runs/timing_reports.txt
