@@ -49,6 +49,11 @@ set setup_margin 5.0
 set hold_margin 5.0
 set hold_buffer_percent 40
 
+# Delay cells that only hold repair may add
+# Each gives 10 to 30 ps at the fast corner in one cell, where a memory's
+# 50 ps hold took up to five buffers, and they stay barred everywhere else.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Routing
 # M2 and M3 give up more of their tracks to pin access than the layers above.
 # Detailed routing starts only on timing that it can still meet: a setup
@@ -57,6 +62,12 @@ set hold_buffer_percent 40
 set routing_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_floor -20.0
 set route_hold_floor -5.0
+
+# Memories whose pin column the router keeps vias off, none by default
+set memory_pin_keepout_masters {}
+set memory_pin_keepout_layer M5
+set memory_pin_keepout_inside 0.1
+set memory_pin_keepout_outside 0.048
 
 # Picture
 set picture_resolution 0.08

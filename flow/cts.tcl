@@ -30,6 +30,20 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock pins taken off the tree: [expr {[llength $memory_clocks] / 2}]"
 
+# Scan shift links at the fast corner, with the hold margin of repair
+proc report_shift_links {when} {
+  set scan_inputs [get_pins -hierarchical */SI]
+  set short 0
+  foreach path [find_timing_paths -path_delay min -scenes fast -to $scan_inputs -slack_max $::hold_margin \
+                  -group_path_count [llength $scan_inputs] -endpoint_path_count 1] {
+    incr short
+  }
+  puts [format "shift links %s: %d of %d under the hold margin, worst %.1f ps" $when $short \
+    [llength $scan_inputs] [lindex [lsort -real [lmap pin $scan_inputs {get_property $pin slack_min}]] 0]]
+  report_checks -path_delay min -scenes fast -to $scan_inputs -group_path_count 2 -format full_clock_expanded -digits 1
+}
+report_shift_links "before the tree"
+
 # Build the tree
 # The skew and slew limits go in the tool's own options, where its hooks
 # give them.
@@ -124,11 +138,15 @@ foreach corner $corners {
   report_clock_skew -scenes $corner
 }
 
+report_shift_links "after the tree"
+
 # Repair setup, then hold at every corner
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "hold repair: $hold_buffers cells added"
 

@@ -4,12 +4,6 @@ set hardened_blocks {}
 set abstract_dir ""
 set memory_masters {fakeregfile_64x64 fakeregfile_128x64}
 
-# The kit's fakeregfile_128x64 LEF has its M4 supply stripes 24 nm from the
-# signal pins, where wide M4 needs 72 nm, so every wire into half of its pins
-# breaks the spacing rules. The flow reads a copy whose stripes are set back
-# as far as fakeregfile_64x64's.
-set rebuilt_memory_lefs {fakeregfile_128x64}
-
 # Floorplan
 set outline utilization
 set utilization 0.56
@@ -53,6 +47,8 @@ set pin_regions {
 set hang_memory_clocks 0
 
 # Routing
+# The 128x64 register file's pin column is kept free of M5 for the router.
+set memory_pin_keepout_masters {fakeregfile_128x64}
 set signal_layers M2-M6
 set clock_layers M4-M6
 

@@ -3,7 +3,6 @@
 set hardened_blocks {fbc_engine}
 set abstract_dir $::env(FLOW_ABSTRACTS)
 set memory_masters {fakeram_256x128}
-set rebuilt_memory_lefs {}
 
 # Floorplan
 # The core holds two columns of engines around the spine, and the spine is

@@ -15,14 +15,6 @@ fbc_top_SDC ?= constraints/fbc_top.sdc
 
 LAYOUT_COMMON := flow/setup.tcl flow/common.cfg.tcl
 ENGINE_ABSTRACT := $(LAYOUT_BUILD)/fbc_engine/abstract
-MACRO_LEFS := $(LAYOUT_BUILD)/fbc_engine/lef
-
-# Memory LEFs that the flow reads from its own copy
-# The supply stripes on M4 keep 96 nm from each side edge: the 24 nm signal
-# pins and the 72 nm that wide M4 needs.
-$(MACRO_LEFS)/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/macro_lef.py
-	@mkdir -p $(@D)
-	$(PYTHON) flow/macro_lef.py --layer M4 --clearance 0.096 $< $@
 
 # Cell views for the GDS stream
 # The fake memories have no layout and stay empty cells. The engine's GDS
@@ -31,7 +23,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-fbc_engine_GDS_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(MACRO_LEFS)/fakeregfile_128x64.lef
+fbc_engine_GDS_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 fbc_engine_GDS_CELLS =
 fbc_top_GDS_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(ENGINE_ABSTRACT)/fbc_engine.lef
 fbc_top_GDS_CELLS = $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.gds
@@ -43,7 +35,7 @@ define run_layout
 	@echo "layout: $(1) $(3)"
 	@FLOW_DESIGN=$(1) FLOW_RESULTS=$(abspath $(LAYOUT_BUILD)/$(1)) \
 	  FLOW_NETLIST=$(abspath $($(1)_NETLIST)) FLOW_SDC=$(abspath $($(1)_SDC)) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_ABSTRACTS=$(abspath $(ENGINE_ABSTRACT)) FLOW_MACROS=$(abspath $(MACRO_LEFS)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_ABSTRACTS=$(abspath $(ENGINE_ABSTRACT)) \
 	  FLOW_HOOKS=$(if $(LAYOUT_HOOKS),$(abspath $(LAYOUT_HOOKS))) $(4) \
 	  $(LAYOUT_TOOL) flow/$(2).tcl > $(LAYOUT_BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  && tail -n 12 $(LAYOUT_BUILD)/$(1)/logs/$(3).log \
@@ -101,13 +93,13 @@ endef
 define run_picture
 	@echo "layout: $(1) picture $(or $(2),place)"
 	@FLOW_DESIGN=$(1) FLOW_RESULTS=$(abspath $(LAYOUT_BUILD)/$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  FLOW_ABSTRACTS=$(abspath $(ENGINE_ABSTRACT)) FLOW_MACROS=$(abspath $(MACRO_LEFS)) FLOW_STAGE=$(or $(2),place) \
+	  FLOW_ABSTRACTS=$(abspath $(ENGINE_ABSTRACT)) FLOW_STAGE=$(or $(2),place) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_BUILD)/$(1)/logs/picture_$(or $(2),place).log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_BUILD)/$(1)/logs/picture_$(or $(2),place).log; false; }
 endef
 
-$(eval $(call layout_rules,fbc_engine,$(MACRO_LEFS)/fakeregfile_128x64.lef,))
+$(eval $(call layout_rules,fbc_engine,,))
 $(eval $(call layout_rules,fbc_top,$(ENGINE_ABSTRACT)/fbc_engine.lef $(ENGINE_ABSTRACT)/fbc_engine_slow.lib,flow/bumps.tcl $(wildcard flow/fbc_top.bumps.csv)))
 
 # The top's tree and repairs time the engines at every corner
@@ -151,6 +143,19 @@ final-engine: $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.odb $(LAYOUT_BUILD)/fb
 final-top: $(LAYOUT_BUILD)/fbc_top/final/fbc_top.odb $(LAYOUT_BUILD)/fbc_top/final/fbc_top.gds \
   $(LAYOUT_BUILD)/fbc_top/final/fbc_top.png
 
+# Hold cells of a routed level by what they repair
+hold-classes-engine: $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.odb
+	$(call run_layout,fbc_engine,../scripts/hold_classes,hold_classes)
+
+hold-classes-top: $(LAYOUT_BUILD)/fbc_top/final/fbc_top.odb
+	$(call run_layout,fbc_top,../scripts/hold_classes,hold_classes)
+
+# Router markers of the engine that the 128x64 register file's own pins and
+# supply stripes do not explain
+memory-markers: $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.def
+	$(PYTHON) scripts/check_memory_markers.py --report $(LAYOUT_BUILD)/fbc_engine/route/drc.rpt \
+	  --def $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.def --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
 # Hold the placed levels to the floorplan and scan targets
 check-floorplan-engine: $(LAYOUT_BUILD)/fbc_engine/place/fbc_engine.odb
 	$(call run_layout,fbc_engine,../scripts/check_floorplan,check_floorplan)
@@ -158,6 +163,7 @@ check-floorplan-engine: $(LAYOUT_BUILD)/fbc_engine/place/fbc_engine.odb
 check-floorplan-top: $(LAYOUT_BUILD)/fbc_top/place/fbc_top.odb
 	$(call run_layout,fbc_top,../scripts/check_floorplan,check_floorplan)
 
+.PHONY: hold-classes-engine hold-classes-top memory-markers
 .PHONY: handoff floorplan-engine place-engine abstract-engine floorplan-top place-top bump-map cts-engine cts-top route-engine route-top final-engine final-top \
 	check-floorplan-engine check-floorplan-top
 

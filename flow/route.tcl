@@ -50,7 +50,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "hold repair on global routes: $hold_buffers cells added"
 detailed_placement
@@ -90,12 +92,51 @@ if {$antenna_faults > 0} {
   global_route -end_incremental
 }
 
+# Keep vias off the memories' pin columns
+# The kit's fakeregfile_128x64 has M4 supply stripes 24 nm inside its signal
+# pins. The router drops a via on a pin from M5 and pads its M4 inward for the
+# minimum area, into the stripe. A blockage on M5 over the pin column makes it
+# enter the pins along M4 from outside. It is taken off after the route.
+set pin_keepouts {}
+set keepout_layer [[ord::get_db_tech] findLayer $memory_pin_keepout_layer]
+set keepout_inside [ord::microns_to_dbu $memory_pin_keepout_inside]
+set keepout_outside [ord::microns_to_dbu $memory_pin_keepout_outside]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $memory_pin_keepout_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_xmin 1e12
+  set pins_xmax -1e12
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pins_xmin [expr {min($pins_xmin, [$pin xMin])}]
+    set pins_xmax [expr {max($pins_xmax, [$pin xMax])}]
+  }
+  if {$pins_xmin == [$box xMin]} {
+    set keepout [list [expr {[$box xMin] - $keepout_outside}] [$box yMin] [expr {[$box xMin] + $keepout_inside}] [$box yMax]]
+  } elseif {$pins_xmax == [$box xMax]} {
+    set keepout [list [expr {[$box xMax] - $keepout_inside}] [$box yMin] [expr {[$box xMax] + $keepout_outside}] [$box yMax]]
+  } else {
+    error "signal pins of [$inst getName] are not on a side edge"
+  }
+  lappend pin_keepouts [odb::dbObstruction_create $block $keepout_layer {*}$keepout]
+}
+puts "memory pin keepouts: [llength $pin_keepouts] on $memory_pin_keepout_layer"
+
 # Route in detail
 # M1 is reached only for cell pins, so signals and clocks run on the
 # layers of set_routing_layers.
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $results/route/route_drc.rpt
+
+foreach keepout $pin_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # Fill every row
 # Each threshold voltage has fillers of its own implant, which stand beside

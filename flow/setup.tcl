@@ -26,15 +26,6 @@ proc require_file {path} {
   return $path
 }
 
-# LEF of a memory, the flow's own copy where the settings ask for one
-proc memory_lef {master} {
-  global platform rebuilt_memory_lefs
-  if {[lsearch -exact $rebuilt_memory_lefs $master] >= 0} {
-    return $::env(FLOW_MACROS)/$master.lef
-  }
-  return $platform/lef/$master.lef
-}
-
 # Read technology and cell views
 proc read_views {} {
   global platform cell_vts memory_masters abstract_dir hardened_blocks
@@ -43,7 +34,7 @@ proc read_views {} {
     read_lef [require_file $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
   }
   foreach master $memory_masters {
-    read_lef [require_file [memory_lef $master]]
+    read_lef [require_file $platform/lef/$master.lef]
   }
   foreach block $hardened_blocks {
     read_lef [require_file $abstract_dir/$block.lef]

@@ -39,12 +39,9 @@ name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
 
-# The kit's LEF puts the M4 supply stripes 24 nm from the signal pins, under the 72 nm that wide M4
-# needs, so the layout is made with a copy whose stripes are set back to 96 nm from each side edge.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
-lef = "build/fbc_engine/lef/fakeregfile_128x64.lef"
 lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 [[macro]]
