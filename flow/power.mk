@@ -28,7 +28,7 @@ IR_LIMIT_PCT ?= 3.0
 ir-maps:
 	$(KLAYOUT_PYTHON) scripts/ir_maps.py --signoff $(BUILD)/signoff --record $(GRID_RECORD) \
 	  --engine-lef $(ENGINE_ABSTRACT)/fbc_engine.lef \
-	  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --lef $(MACRO_LEFS)/fakeregfile_128x64.lef \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  --bumps flow/fbc_top.bumps.csv --sources signoff/fbc_top.bumps.toml --top-settings flow/fbc_top.cfg.tcl \
 	  --limits fbc_engine=signoff/fbc_engine.limits.toml --limits fbc_top=signoff/fbc_top.limits.toml \

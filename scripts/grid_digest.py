@@ -14,11 +14,10 @@ WHOLE_FILES = ["flow/pdn.tcl", "flow/bumps.tcl", "scripts/bump_sources.py",
 SETTINGS_FILES = ["flow/common.cfg.tcl", "flow/fbc_engine.cfg.tcl", "flow/fbc_top.cfg.tcl"]
 GRID_SCRIPTS = ["flow/pdn.tcl", "flow/bumps.tcl"]
 
-# Settings that shape the grid: straps, rails, vias, the macros it lands on and their supply pin
-# views, and the bumps
+# Settings that shape the grid: straps, rails, vias, the macros it lands on, and the bumps
 GRID_SETTINGS = ["grid_pin_layer", "rail_width", "core_straps", "core_connects", "memory_masters",
                  "memory_straps", "memory_connects", "macro_halo", "hardened_blocks", "block_connects",
-                 "rebuilt_memory_lefs", "bump_pitch", "bump_pad", "bump_feed_rows"]
+                 "bump_pitch", "bump_pad", "bump_feed_rows"]
 
 # The grid stage also places the taps, which add no metal to the grid.
 OTHER_SETTINGS = ["tap_distance", "tap_master", "tap_row_min_width"]
