@@ -169,9 +169,11 @@ flat-timing: views
 	cat $(foreach run,$(subst -,_,$(FLAT_RUNS)),$(FLAT_OUT)/$(run)/summary.txt) > $(FLAT_OUT)/summary.txt || status=1; \
 	cat $(FLAT_OUT)/summary.txt; exit $$status
 
-$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: views
+# The sessions read the sequential libraries whose clock gates pass the clock with a held enable,
+# as the timing reports do.
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: views $(TIMING_KIT)/libraries.txt
 	@mkdir -p $(FLAT_OUT); rm -f $(FLAT_OUT)/$(subst -,_,$*)/summary.txt
-	@{ FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_TOP=$(FLAT_TOP) \
+	@{ FLOW_HOME=$(abspath $(TIMING_KIT)) FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_TOP=$(FLAT_TOP) \
 	  FLAT_ENGINE=$(FLAT_ENGINE) FLAT_VIEWS=$(BUILD)/views FLAT_OUT=$(FLAT_OUT) \
 	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl; \
 	  echo $$? > $(FLAT_OUT)/$(subst -,_,$*).rc; } 2>&1 | tee $(FLAT_OUT)/$(subst -,_,$*).log

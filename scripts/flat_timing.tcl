@@ -63,7 +63,13 @@ set clear_pins [all_registers -async_pins]
 if {[llength $clear_pins] == 0} {
   fail "no asynchronous set or clear pin found"
 }
-set_false_path -through $clear_pins -to [concat [all_registers -data_pins] [get_pins -hierarchical */ENA]]
+# Keep the recovery and removal checks at the clears themselves, which the
+# timer lists among the registers' data pins too.
+set clear_names [lmap pin $clear_pins {get_full_name $pin}]
+set cut_ends [lmap pin [all_registers -data_pins] {
+  expr {[lsearch -exact $clear_names [get_full_name $pin]] < 0 ? $pin : [continue]}
+}]
+set_false_path -through $clear_pins -to [concat $cut_ends [get_pins -hierarchical */ENA]]
 puts "flat timing: cut the paths through [llength $clear_pins] set and clear pins"
 
 set_propagated_clock [all_clocks]
