@@ -209,8 +209,9 @@ figures: views
 	echo "figures: $(FIGURES_OUT)/summary.txt"; exit $$status
 
 # Whole sign-off of both levels from the sources, engine first, then the project's own checks on
-# the routed netlists, the layout and clock figures and the hand-off views. Every step runs, and
-# the target fails if any of them fails.
+# the routed netlists, the layout and clock figures, the register file markers, the grid's inputs
+# and the hand-off views with their timing reports. Every step runs, and the target fails if any
+# of them fails.
 .PHONY: signoff
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
@@ -226,7 +227,9 @@ signoff: views final-engine abstract-engine final-top
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(BUILD)/fbc_top/final/fbc_top.v \
 	  FOUR_STATE_OUT=$(BUILD)/four_state_netlist || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_JOBS=4 FLAT_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory figures || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory memory-markers || status=1; \
+	$(MAKE) --no-print-directory grid-check || status=1; \
+	$(MAKE) --no-print-directory handoff TIMING_JOBS=4 TIMING_THREADS=4 || status=1; \
 	exit $$status

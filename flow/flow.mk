@@ -110,7 +110,7 @@ $(LAYOUT_BUILD)/fbc_top/cts/fbc_top.odb: $(ENGINE_ABSTRACT)/fbc_engine_typical.l
 TOP_ABSTRACT := $(LAYOUT_BUILD)/fbc_top/abstract
 
 define abstract_rules
-$(2)/$(1).lef $(2)/$(1)_slow.lib: $(LAYOUT_BUILD)/$(1)/final/$(1).odb flow/abstract.tcl
+$(2)/$(1).lef $(2)/$(1)_slow.lib &: $(LAYOUT_BUILD)/$(1)/final/$(1).odb flow/abstract.tcl
 	$$(call run_layout,$(1),abstract,abstract_slow,FLOW_CORNER=slow)
 
 $(foreach corner,typical fast,

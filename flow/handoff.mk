@@ -45,8 +45,8 @@ HANDOFF_fbc_top := $(addprefix $(LAYOUT_BUILD)/fbc_top/final/fbc_top.,odb def gd
   $(foreach corner,slow typical fast,$(LAYOUT_BUILD)/fbc_top/handoff/fbc_top_$(corner).spef)
 
 # Layout runs that the manifest names, for example "run 12 from commit 74a846c"
-LAYOUT_RUN_fbc_engine ?=
-LAYOUT_RUN_fbc_top ?=
+LAYOUT_RUN_fbc_engine ?= run 17
+LAYOUT_RUN_fbc_top ?= run 18
 
 # Copy the views, build the timing reports, then list and sum every file
 handoff: $(HANDOFF_fbc_engine) $(HANDOFF_fbc_top)
@@ -119,9 +119,12 @@ $(foreach scope,$(TIMING_SCOPES),$(foreach mode,func shift,$(foreach corner,SS F
 .PHONY: timing-reports timing-excerpt
 
 # Run every session, then gather the verdicts and summaries
+# TIMING_JOBS sessions run at once.
+TIMING_JOBS ?= 1
+
 timing-reports:
 	@status=0; \
-	$(MAKE) --no-print-directory -k $(foreach run,$(TIMING_RUNS),$(TIMING_OUT)/$(run)/verdict.txt) || status=1; \
+	$(MAKE) --no-print-directory -k -j$(TIMING_JOBS) $(foreach run,$(TIMING_RUNS),$(TIMING_OUT)/$(run)/verdict.txt) || status=1; \
 	for run in $(TIMING_RUNS); do \
 	  if [ -f $(TIMING_OUT)/$$run/verdict.txt ]; then cat $(TIMING_OUT)/$$run/verdict.txt; \
 	  else grep -h ': FAIL' $(TIMING_OUT)/logs/$$(echo $$run | tr / _).log 2>/dev/null || echo "$$run: FAIL: no report"; status=1; fi; \
