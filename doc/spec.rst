@@ -650,29 +650,108 @@ Ports               Input delay       Output delay       Clock
 Size
 ====
 
-The cells per unit as planned:
+The requirement plans about 108,000 cells for four engines and the top. The first plan split
+that figure by unit before any RTL existed. The table below replaces it with the cells that
+synthesis and layout give at ``NUM_STEPS`` = 3, its least value, so that the plan matches the
+design that is built. Placed cells exclude fill, decap and taps, as the sign-off placement check
+counts them. The synthesized figures come from the netlists of commit 4cbdadb, which later
+commits leave unchanged, and the placed figures from layout runs 17 and 18 of the run records.
 
-=============================================== ============
-Unit                                            Cells
-=============================================== ============
-Quantizer, 4 candidates                         10,000
-Wavelet, both levels                            4,500
-Packer and output FIFO                          4,000
-Input, LL1 and coefficient buffer control       2,500
-Colour transform, rate controller, schedule     3,000
-**Engine**                                      **24,000**
-Dispatcher and broadcast                        2,500
-Staging writer and memory control               3,500
-AXI write master                                2,500
-AHB-Lite registers and crossings                3,500
-**Top**                                         **12,000**
-**Four engines and the top**                    **108,000**
-=============================================== ============
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 10 34
 
-The design has 42 memories. The number of candidates moves the size most (the quantizer grows
-with it), while throughput does not depend on it. ``NUM_STEPS`` is planned at 4 and allowed from
-3 to 6. It is set from the first placement's count (placed cells without fill, decap and taps)
-to bring the placed total nearest 108,000.
+   * - Unit
+     - First plan
+     - Synthesized
+     - Placed
+     - Reason for the difference
+   * - Quantizer, 3 candidates
+     - 10,000
+     - 6,479
+     - 6,451
+     - one candidate fewer than the plan's four
+   * - Wavelet, both levels, with the colour transform
+     - 4,500
+     - 9,030
+     - 9,049
+     - two pixel lanes with their own lifting steps, to reach 2 pixels a cycle
+   * - Packer and output FIFO
+     - 4,000
+     - 7,132
+     - 7,134
+     - the output FIFO holds 16 words of 128 bits (2,380 flops), which the rate controller's
+       bounds need
+   * - Buffers and coefficient writer
+     - 2,500
+     - 4,004
+     - 4,684
+     - the coefficient writer assembles 64-bit words from both levels (1,550 flops)
+   * - Rate controller, coder and engine control
+     - 3,000
+     - 5,003
+     - 5,027
+     - group scheduling, plane addressing and the engine's stream control
+   * - Clock tree, port and repair buffers
+     - \-
+     - \-
+     - 2,950
+     - added by layout
+   * - Hold cells
+     - \-
+     - \-
+     - 2,142
+     - memory inputs (50 ps hold at every corner) and shift links between clock gates
+   * - **Engine**
+     - **24,000**
+     - **31,648**
+     - **37,437**
+     -
+   * - AXI write master
+     - 2,500
+     - 1,851
+     - 1,819
+     -
+   * - Staging writer and memory control
+     - 3,500
+     - 1,498
+     - 1,479
+     -
+   * - Dispatcher and broadcast
+     - 2,500
+     - 392
+     - 392
+     -
+   * - AHB-Lite registers, crossings, configuration copy and top control
+     - 3,500
+     - 1,473
+     - 1,562
+     -
+   * - Clock tree, port and repair buffers
+     - \-
+     - \-
+     - 4,741
+     - buffers on the long wires between the spine and the engines' pins
+   * - Hold cells
+     - \-
+     - \-
+     - 1,946
+     - the resolve stream's inputs, whose minimum input delay is 0, and the engines' outputs
+   * - **Top**
+     - **12,000**
+     - **5,214**
+     - **11,939**
+     -
+   * - **Four engines and the top**
+     - **108,000**
+     - **131,806**
+     - **161,687**
+     -
+
+The placed total misses the requirement's 108,000 by 50 %. Neither the function nor the layout
+is padded or cut to reach it. The overrun lies in units that the first plan sized too small for
+the throughput, not in the quantizer, which is already at its least size. The design has 42
+memories.
 
 Verification
 ============
