@@ -264,22 +264,46 @@ The engine's setup slack fell from +65.1 to +51.7 ps against run 8 on a quantize
 placement moved with the new netlist; nothing else in the path changed. The recovery check of
 the engine's synchronizer from ``rst_n`` has +203.6 ps at the slow corner in the flow's report.
 
-Surviving mutants, which the testbench does not catch:
+Surviving mutants of the sign-off's check, from ``signoff run ... --only bench,mutants`` at
+commit 3bc6958 (``build/mutants_engine`` and ``build/mutants_top``, the top's with
+``+test=block_count`` added to its runs):
 
-* Engine: the output FIFO's ``pair_count[4]`` inverted at its adder (the count never reaches 16,
-  so the bit only toggles), the 64x64 register file's write clock inverted (zero-delay
-  simulation writes the same data half a cycle early), the coding clock gate's ``SE`` inverted
-  (the gate then stays open in function, which only power shows), a 128x64 register file's read
-  enable stuck at 1 (reads that nobody uses), the rate controller's ``decide_valid`` stuck at 1
-  in its count register, and the first wavelet level's ``stage_valid[6]`` inverted in
-  ``previous_even``.
-* Top: the first wavelet level's ``next_row_pair != 7`` stuck at 1 in a read enable, a clock
-  gate's clock inverted at a staging slot, BLOCK_COUNT bit 11 stuck at 0 (2,048 blocks are
-  needed to set it), the input buffer's ``beat_count != 0`` stuck at 0 in its busy term, and a
-  constant bit inverted in the coder's plane address compare.
+* Engine, 26 of 30 and 18 of 20 caught: the output FIFO's ``pair_count[4]`` inverted at its
+  adder, the 64x64 register file's write clock inverted, the coding clock gate's ``SE`` inverted
+  and a 128x64 register file's read enable stuck at 1 change no port value in a zero-delay run,
+  and the sign-off's bench may not reach inside the design. The four-state runs now bind checks
+  to every clock gate and memory, and these catch all four: a gate that opens every second
+  cycle while idle, a memory clock that rises at a falling edge, a test enable that reads 1 with
+  ``scan_en`` low, and a read while idle. The rate controller's ``decide_valid`` stuck at 1 in
+  ``prev_len`` and the first wavelet level's ``stage_valid[6]`` inverted in ``previous_even``
+  change no value under the fixed block schedule, and nothing catches them.
+* Top, 28 of 30 and 19 of 20 caught: the clock of a staging slot's gate inverted is caught only
+  by the four-state runs' clock check. The first wavelet level's ``next_row_pair != 7`` stuck at
+  1 in a read enable fetches a word that is never used, and a constant bit inverted in the
+  coder's plane address compare reads the same word a cycle early. Nothing catches these two.
 
-The clock, read-enable and clock-gate mutants change no value that simulation can see. The
-others are listed as weaknesses of the testbench.
+Two former survivors are caught by new stimulus. BLOCK_COUNT bit 11 stuck at 0 fails the new
+``block_count`` run, which sends 2,080 blocks in 2.0 s and must be listed in the top's runs of
+``designs/fbc_top.json``. The input buffer's ``beat_count != 0`` stuck at 0 fails ``coder_wait``,
+which now holds the stream inside a block of engine 3 and counts the bursts that may follow.
+The remaining survivors stay listed as weaknesses of the testbench, with their reasons in its
+README. Before is a clean copy of commit 951a7a1, and each run had 4 cores:
+
+============== ============ ============ ========== ==========
+Level          All drawn    Control      Bench      Mutants
+============== ============ ============ ========== ==========
+Engine before  26 of 30     18 of 20     80 s       348 s
+Engine after   26 of 30     18 of 20     146 s      357 s
+Top before     27 of 30     18 of 20     79 s       547 s
+Top after      28 of 30     19 of 20     97 s       556 s
+============== ============ ============ ========== ==========
+
+The bench check's time is mostly its compile. The engine's run after shared the machine with a
+compile of the mutated netlist, which its 146 s shows. The top's ten runs take 3.3 s together,
+2.0 s of it in ``block_count``. The coverage check still finds 100 % of lines and branches at
+both levels (``--only design,coverage``, 1,183 and 470 at the top, 825 and 306 in the engine),
+and ``--only gatesim`` passes at both levels with the new runs (156 s at the top, 362 s in the
+engine).
 
 Reset constraints and flat timing
 ---------------------------------
