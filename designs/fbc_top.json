@@ -76,7 +76,8 @@
       "+test=config",
       "+test=bus_errors",
       "+test=content",
-      "+test=engine_order"
+      "+test=engine_order",
+      "+test=block_count"
     ]
   },
   "spec": "doc/spec.rst",
