@@ -24,12 +24,20 @@ Run Level      Commit     Stage     WNS (ps) TNS     Hold   Overflow DRC   Cells
 10  fbc_engine 4cd9be4    final     +36.6    0       +5.4   0        0     41,223     14,024
 11  fbc_top    4cd9be4    final     +111.6   0       +6.8   0        0     13,956     71,308
 12  fbc_top    74a846c    final     +87.9    0       +5.4   0        0     13,718     71,308
+13  fbc_engine 82920e6 w  route     +45.7    0       +5.5   0        610   40,499     14,024
+14  fbc_engine 82920e6 w  route     +37.3    0       +6.4   0        627   36,816     14,024
+15  fbc_engine 82920e6 w  route     +42.9    0       +5.7   0        1,435 37,099     14,024
+16  fbc_engine 82920e6 w  clock     +35.8    0       +5.7   \-       \-    36,675     14,024
+17  fbc_engine d59d8b3    final     +30.5    0       +8.3   0        0     37,437     14,024
+18  fbc_top    d59d8b3    final     +93.2    0       +9.2   0        0     11,939     71,308
 === ========== ========== ========= ======== ======= ====== ======== ===== ========== ===========
 
 Cells are placed cells without fill, decap and taps, as the sign-off placement check counts them.
 Runs 1 and 2 used ``NUM_STEPS`` = 4, the later runs 3. Runs 6 and 7 are the CI run of commit
-4453fd4, after the assertion guards, the decoded array reads and the enable-clear rule; the
-engine's netlist was unchanged by them, and the top's grew by 259 placed cells.
+4453fd4, after the assertion guards, the decoded array reads and the enable-clear rule; the engine's
+netlist was unchanged by them, and the top's grew by 259 placed cells. Runs 13 to 16 were built from
+the working tree on commit 82920e6 (``w``) and stopped at the stage given. Their timing and cells
+are those of the clock tree stage, and their DRC the router's markers where the route ran.
 
 Records
 -------
@@ -45,6 +53,8 @@ Records
 * `Gate-level runs of the top`_ (runs 10 and 11, and the whole sign-off runs on them)
 * `Reset constraints and flat timing`_ (run 12 and the flat timing of runs 10 and 12)
 * `Whole build from a clean checkout`_ (``make signoff`` of commit 1c8a4ce)
+* `The kit's register file view and hold repair at its cause`_ (runs 13 to 18)
+* `Release build`_ (``make signoff`` of the release commit)
 
 Trial placement and the candidate count
 ---------------------------------------
@@ -283,7 +293,7 @@ commit 3bc6958 (``build/mutants_engine`` and ``build/mutants_top``, the top's wi
   coder's plane address compare reads the same word a cycle early. Nothing catches these two.
 
 Two former survivors are caught by new stimulus. BLOCK_COUNT bit 11 stuck at 0 fails the new
-``block_count`` run, which sends 2,080 blocks in 2.0 s and must be listed in the top's runs of
+``block_count`` run, which sends 2,080 blocks in 2.0 s and is listed in the top's runs of
 ``designs/fbc_top.json``. The input buffer's ``beat_count != 0`` stuck at 0 fails ``coder_wait``,
 which now holds the stream inside a block of engine 3 and counts the bursts that may follow.
 The remaining survivors stay listed as weaknesses of the testbench, with their reasons in its
@@ -362,3 +372,120 @@ tree, so the layouts equal runs 10 and 12. The project's own checks all passed o
 netlists: scan shift of the 4 and 19 chains, the four-state run of ``workload`` on the RTL and
 on the netlists, flat timing in both modes at SS and FF (``flat_timing.rst``), the layout and
 clock figures (``figures.txt``) and the hand-off views.
+
+The kit's register file view and hold repair at its cause
+---------------------------------------------------------
+
+Runs 13 to 18 replaced the edited copy of the 128x64 register file's LEF with the kit's own, and
+took hold repair back to what the design needs. Runs 13 to 16 were built from the working tree
+on commit 82920e6 and stopped where noted. Runs 17 and 18 are the layouts of commit d59d8b3.
+
+**The kit's LEF.** With the kit's view, the first route (run 13) left 610 router markers and the
+route stage stopped, because extraction refuses a layout with shorts (``RCX-0577 80 faults of
+the layout``). Every marker lay at the pin columns of the four 128x64 register files:
+
+====================== ======= =====================================================
+Rule                   Markers Where
+====================== ======= =====================================================
+Metal Spacing (M4)     263     between a pin's wire and the supply stripe, or the
+                               macro's own M4 obstruction 0.1 um inside the edge
+Lef58SpacingEndOfLine  101     wire ends facing a supply stripe
+Lef58EolKeepOut        101     the same ends, and M5 jogs over the pin column
+Short (M4, M5)         84      pads on a pin running into the stripe, and M5 jogs
+Corner Spacing         53      wire corners at stripe corners
+Cut Spacing            8       V4 and V5 over the pin column
+====================== ======= =====================================================
+
+The route showed the cause. The router dropped a VIA45 on each pin from M5 and, since the via's
+M4 end is under the layer's minimum area, padded it inward (``RECT ( 11 -12 61 12 )`` on a pin
+at the macro's edge), to 61 nm inside the edge and 13 nm into a stripe that starts at 48 nm.
+Of the 210 signal pins, 131 lie within 72 nm of a stripe, the spacing that wide M4 needs, so the
+pad breaks a spacing rule where it does not short.
+
+Two tries followed. An M4 blockage between the pin column and the macro's obstruction (run 15)
+sent the router round it with more M5 jogs and raised the markers to 1,435. An M5 blockage over
+each pin column, 48 nm outside the edge to 100 nm inside (run 17), leaves the router no via on a
+pin, so it enters every pin along M4 from the channel, and the wire ends at the pin. That route
+has no marker at all, and the blockages are taken off after the route, so they are not in the
+DEF. Sign-off's routing check, which runs the router's checker afresh on the kit's view, passes
+on it. The macros' orientation was not changed, since the pins face the channel in both
+orientations that the floorplan check allows, and the channel tracks were not the cause.
+
+``make memory-markers`` (``scripts/check_memory_markers.py``) stands beside sign-off: it fails
+on any router marker that is not a spacing marker at one of the 131 crowded pins. On run 13's
+report it failed with 217 of the 610 markers unexplained (the shorts and the spacing to the
+macro's obstruction); on run 17 it reads no marker and passes. The edited LEF and its generator
+are gone from the layout, the GDS and both sign-off configurations.
+
+**Hold repair.** Run 10 had 6,095 hold cells in the engine and run 12 had 3,723 at the top.
+``make hold-classes-engine`` and ``hold-classes-top`` (``scripts/hold_classes.tcl``) class them
+by what they repair:
+
+====================================== ========= ========= ======= =======
+Class                                  Engine 10 Engine 17 Top 12  Top 18
+====================================== ========= ========= ======= =======
+Shift links across gated branches      3,118     52        1,259   12
+Shift links across leaves of a branch  45        133       16      22
+Shift links from other logic           6         3         9       5
+Memory and block pins                  131       845       129     129
+Memory outputs                         0         0         0       175
+Gates fed by a register                1,427     113       136     23
+Gates fed by gates                     249       5         304     249
+Register data through gates            1,027     944       1,842   1,321
+Register data across gated branches    0         2         0       0
+Ports                                  92        45        28      10
+**Total**                              **6,095** **2,142** **3,723** **1,946**
+====================================== ========= ========= ======= =======
+
+Of the engine's 9,500 shift links, 5,762 crossed gated branches in run 10 (2,988 of them
+repaired) and 245 in run 17 (48 repaired). Links inside one leaf, 2,946 and then 7,592, needed
+no cell in either run. In run 10 most of the 1,427 cells on gates fed by a register stood in
+front of the memory wrappers' gates.
+
+The script walks each hold cell to its real driver and loads, and compares their clock gates and
+leaf nets. In run 10 most cells sat on shift links between differently gated branches of the tree,
+because the chains were stitched along a serpentine of the whole die and changed gated branch at
+almost every link. The chains are now stitched gate by gate: the flops below one clock gate follow
+each other along a serpentine, and the gates follow the serpentine of their flops' centres. A chain
+then changes gated branch once a gate. Shift links read at the fast corner with the repair's margin
+of 5 ps:
+
+=============== ========================================= =========================================
+When            Run 10 order (engine)                     Gate order (engine run 17, top run 18)
+=============== ========================================= =========================================
+Before the tree not read                                  engine 1 of 9,500, top 1 of 2,129
+After the tree  not read; hold repair mended 2,988 links  engine 33 of 9,500 (worst -32.6 ps), top
+                                                          4 of 2,129 (worst -46.3 ps)
+=============== ========================================= =========================================
+
+The memories hold their inputs 50 ps after the clock at every corner, and hold repair had met
+that with up to five BUFx2 cells an input, since the platform's dont_use list bars the HB delay
+cells. Hold repair alone may now add HB1xp67 to HB4xp67 (10 to 30 ps at FF each), and they stay
+barred for every other repair. Clocking the register files one tree level ahead of the registers
+was also tried. Hung on copies of far leaf buffers after the tree (run 15), their clocks came
+later, not earlier, and 47 clock pins broke the 60 ps slew limit. Fed from one level above
+their own leaves (run 16), it saved 150 hold cells but left 17 clock pins over the slew limit.
+Both were dropped.
+
+The 609 cells that hold repair adds on the global routes come from the same 5 ps margin, for
+endpoints that the routes bring under it. The flow's figure at that point tracks sign-off's
+(+8.3 ps against +8.1 ps in the engine), and the margin was kept, because the hold slack at
+sign-off may not fall below the earlier runs'. At the top, most of the 1,946 hold cells sit on the
+resolve stream's inputs, whose minimum input delay is 0 in the specification's port budget, and
+on the engines' outputs into the staging writer.
+
+====================== ============== ============== ============== ==============
+Figure                 Engine run 10  Engine run 17  Top run 12     Top run 18
+====================== ============== ============== ============== ==============
+Hold cells             6,095          2,142          3,723          1,946
+Placed cells           41,223         37,437         13,718         11,939
+Power                  33.8 mW        32.9 mW        150.0 mW       145.8 mW
+Setup slack (SS)       +51.7 ps       +36.7 ps       +87.2 ps       +101.5 ps
+Hold slack (FF)        +4.9 ps        +8.1 ps        +6.4 ps        +8.5 ps
+Router markers         0 (edited LEF) 0 (kit LEF)    0              0
+====================== ============== ============== ============== ==============
+
+The aim of about 1,500 hold cells in the engine and 1,000 at the top is not reached. What is left
+is the memories' own hold time, the margin that the routes need, and the ports' budgets. The
+engine's setup slack fell by 15 ps. Its worst path now runs inside the first wavelet level (from
+``stage_tag[27]`` to ``window_ycc[295]``) and holds no hold cell.
