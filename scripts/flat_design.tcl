@@ -141,3 +141,53 @@ proc check_annotation {report} {
     fail "loaded drivers without full parasitics: [lrange $missing 0 9]"
   }
 }
+
+# Read the top's constraints with the port budgets of the top's own sign-off
+# The budgets count from the register nearest the mean clock arrival. The top's sign-off sees the
+# engines as macros, so its mean is that of the top's registers, while in a flat session the
+# engines' registers would join it and move the reference up to 40 ps. The clocks are made once
+# to find the top's reference pins, then taken off again, and the constraints are read from a
+# copy that names those pins.
+proc read_flat_constraints {sdc out_dir} {
+  set handle [open [require_file $sdc]]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^source (\S+sdc\.tcl)$} $text -> helper]} {
+    fail "$sdc sources no port budget helper"
+  }
+  create_clock -name clk -period 1000 [get_ports clk]
+  create_clock -name hclk -period 2500 [get_ports hclk]
+  set_propagated_clock [all_clocks]
+  source $helper
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach {clock variable} {clk main hclk fabric} {
+    if {![dict exists $latencies $clock]} {
+      fail "no register latency on $clock"
+    }
+    set pins {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      set name [get_full_name $pin]
+      if {![string match u_engine* $name]} {
+        dict set pins $name [tcl::mathop::+ {*}[dict values $corners]]
+      }
+    }
+    if {[dict size $pins] == 0} {
+      fail "no register of the top on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    set ranked [lmap {name time} $pins {list [expr {abs($time - $mean)}] $name}]
+    set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    set line "set $variable \[at_mean_arrival $clock\]"
+    if {[llength [lsearch -all -exact [split $text \n] $line]] != 1} {
+      fail "$sdc does not hold '$line' once"
+    }
+    set text [string map [list $line "set $variable \[list -clock $clock -reference_pin \[get_pins {$reference}\]\]"] $text]
+    puts "$::flat_label: port budgets on $clock count from $reference, the top's register nearest its mean of [dict size $pins]"
+  }
+  delete_clock [all_clocks]
+  set copy [file join $out_dir [file tail $sdc]]
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  read_sdc $copy
+}

@@ -31,7 +31,7 @@ check_annotation [file join $out_dir annotation.rpt]
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 set top_sdc [require_file constraints/fbc_top.sdc]
-read_sdc $top_sdc
+read_flat_constraints $top_sdc $out_dir
 puts "flat timing: read $top_sdc in $mode mode"
 
 # Add the register files' derate

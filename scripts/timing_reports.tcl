@@ -101,7 +101,11 @@ set design [expr {$scope eq "flat" ? "fbc_top" : $scope}]
 set sdc [require_file constraints/$design.sdc]
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
-read_sdc $sdc
+if {$scope eq "flat"} {
+  read_flat_constraints $sdc $out_dir
+} else {
+  read_sdc $sdc
+}
 lappend sources "constraints: $sdc in $mode mode"
 
 if {$scope eq "flat"} {
