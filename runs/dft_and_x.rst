@@ -216,3 +216,25 @@ No unknown value was seen in any run. On a bad input, a copy of the routed top n
 
 That bad input was made on the routed netlist of commit 5a39a29, on which the netlist run of
 ``workload`` had passed.
+
+Release build
+-------------
+
+The ``make signoff`` of release 1.0 (commit 3939be7, a clean checkout) ran both checks on its
+routed netlists, whose layouts equal runs 17 and 18. The chains are now stitched clock gate by
+clock gate (record "The kit's register file view and hold repair at its cause" in the run
+records), with the same lengths. Every chain shifts::
+
+    scan_shift: fbc_engine.v: 9500 scan flops, all in the chain file
+    scan_shift: PASS fbc_engine, 4 chains of 2375 to 2375 flops in 4 s
+    scan_shift: fbc_top.v: 2129 scan flops, all in the chain file
+    SCAN PASS: 19 chains
+    scan_shift: PASS fbc_top, 19 chains of 141 to 2375 flops in 7 s
+
+The four-state run of ``workload`` passed on the RTL (0.7 s) and on the routed netlists
+(31.7 s), each with the checks of ``tb/four_state/fbc_cell_checks.sv`` bound to every clock gate
+and memory (testbench README), and with no unknown value::
+
+    x_monitor: 3042 clk edges (80 with AWVALID, 2560 with WVALID) and 1216 hclk edges (14 read data phases) checked, 0 unknown values
+
+The other runs of the testbench were not repeated in four states on these netlists.

@@ -13,18 +13,26 @@ Running it
 You run ``make flat-timing``. It starts one ``sta`` session for each mode (``func``, ``shift``)
 and corner (SS, FF), and each session runs ``scripts/flat_timing.tcl``, which does the following:
 
-* reads the kit's LVT and SLVT cell libraries of the corner, then the memory views in
-  ``build/views/``;
+* reads the kit's LVT and SLVT cell libraries of the corner, with the sequential ones taken
+  from copies in ``build/timing_kit`` whose clock gate has no condition on its clock arc, then
+  the memory views in ``build/views/``. With the kit's condition, a gate whose enable or test
+  enable is held passes no clock in the timer, and in shift mode most registers went untimed;
 * reads ``layout/final.v`` of both levels from their sign-off folders (``FLAT_TOP`` and
   ``FLAT_ENGINE``, by default ``build/signoff/fbc_top`` and ``build/signoff/fbc_engine``) and links
   ``fbc_top``;
 * reads the top's ``parasitics/CORNER.spef``, then the engine's once for each copy with
   ``-path u_engineN``;
-* sets ``::clock_tree_built`` and ``SIGNOFF_MODE``, reads ``constraints/fbc_top.sdc``, adds the
+* sets ``::clock_tree_built`` and ``SIGNOFF_MODE`` and reads ``constraints/fbc_top.sdc``, with the
+  port budgets counted from the top's own register nearest the mean clock arrival of the top's
+  registers. The top's sign-off sees the engines as macros and takes its mean over the top's
+  registers alone, while the constraints' own helper in a flat session would take in the
+  engines' registers too and move the reference about 40 ps earlier. The script finds the
+  reference pins first and reads a copy of the constraints that names them. It then adds the
   10 % derate of the register files, which the top's constraints do not name, and propagates
   the clocks;
-* cuts the paths through the set and clear pins of the reset synchronizers into register and
-  clock gate enable inputs. The top's constraints turn on the clear arcs to time the gated
+* cuts the paths through the set and clear pins of the reset synchronizers into register data
+  and clock gate enable inputs, and keeps the recovery and removal checks at the clears
+  themselves. The top's constraints turn on the clear arcs to time the gated
   handshake outputs, and in a flat session that also opens the engines' synchronizers, which the
   engines' views at the top's own sign-off do not hold. The script gives the reason and the
   proof that a clock edge cannot make a synchronizer's output fall;
@@ -42,10 +50,54 @@ negative. The annotation report lists 503 drivers without parasitics, and all of
 nothing (unread inputs, unread memory outputs and unconnected outputs), which the script checks
 net by net before it accepts them.
 
-Results
--------
+Results of release 1.0
+----------------------
 
-The run of record is the ``make signoff`` of a clean checkout of commit 1c8a4ce, whose layouts
+The run of record is the ``make signoff`` of a clean checkout of commit 3939be7 (release 1.0),
+whose layouts equal runs 17 and 18, with ``FLAT_JOBS=4`` and 4 threads each. It read these
+sign-off outputs:
+
+============================================== ============ =================================
+File                                           SHA-256      Written by
+============================================== ============ =================================
+``build/signoff/fbc_top/layout/final.v``       505b2c1804bd top's whole run, from its DEF
+``build/signoff/fbc_engine/layout/final.v``    8cbf5778f633 engine's whole run
+``build/signoff/fbc_top/parasitics/SS.spef``   45aba5b09fff top's whole run
+``build/signoff/fbc_engine/parasitics/SS.spef`` ab45723f3221 engine's whole run
+============================================== ============ =================================
+
+A session took 462 to 487 s, four at once. The annotation report lists 475 drivers without
+parasitics, none of them with a load. The port budgets counted from ``u_master.word[31]`` on
+``clk`` and ``u_regs.u_count_sync.stage1[14]`` on ``hclk``, the top's own registers nearest the
+mean. Worst slack in ps by path group and by place:
+
+=================== ============ =========== ============ =========== ============ ============
+Group               func SS      func FF     shift SS     shift FF    func SS      func FF
+                    setup        setup       setup        setup       hold         hold
+=================== ============ =========== ============ =========== ============ ============
+``asynchronous``    +299.6       +594.0      +9,299.6     +9,594.0    +285.3       +159.4
+``clk``             +36.7        +255.7      +9,036.7     +9,399.5    +23.4        +8.1
+``hclk``            +983.1       +1,184.9    +8,484.5     +8,684.9    +26.1        +8.5
+``path delay``      +176.7       +290.1      +561.4       +741.9      none         none
+Inside engines      +36.7        +436.7      +9,036.7     +9,436.7    +23.4        +8.1
+Across the boundary +199.3       +399.5      +9,199.3     +9,399.5    +78.8        +37.2
+=================== ============ =========== ============ =========== ============ ============
+
+Shift at SS and FF has hold +23.4 and +8.1 ps. No slack is negative, and every session passed.
+The worst functional setup and hold are the engines' own, as at the engine's sign-off (+36.7
+and +8.1 ps). The ``asynchronous`` group holds the recovery and removal checks of the engines'
+reset synchronizers, which the cut no longer removes.
+
+The first release build, of commit a1c3afc, read the engines' registers into the ports'
+reference and failed func FF hold by 1.1 ps on ``rs_tile[12]`` (record "Release build" in the
+run records). The other three sessions passed there, with the same figures inside the engines.
+
+Results of runs 10 and 12
+-------------------------
+
+These sessions read the kit's sequential libraries, so in shift mode the registers behind held
+clock gates went untimed, and the cut also removed the synchronizers' recovery checks. The run
+of record was the ``make signoff`` of a clean checkout of commit 1c8a4ce, whose layouts
 equal runs 10 and 12 (``README.rst``), with ``FLAT_JOBS=1`` and 8 threads. It read these sign-off
 outputs:
 
