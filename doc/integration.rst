@@ -12,9 +12,9 @@ the staging memories, the write master and the registers at its south end.
 
 The function, the coded format, the ports and the registers are defined in "Florissant-FBC
 specification" and "Florissant-FBC interface", and this guide refers to their sections. Unless a
-figure says otherwise, it comes from the engine's layout of run 10 and the top's of run 12 (the run
-table in "Runs"), from the whole sign-off runs on them, or from ``make figures`` in the build of a
-clean checkout of commit 1c8a4ce, whose layouts equal runs 10 and 12.
+figure says otherwise, it comes from the build of release 1.0: ``make signoff`` in a clean
+checkout of commit 3939be7, whose layouts equal the engine's run 17 and the top's run 18 (the run
+table in "Runs"), with the whole sign-off runs and ``make figures`` in it.
 
 Views
 =====
@@ -75,7 +75,7 @@ To see the paths inside, you read both netlists with their SPEF and link ``fbc_t
 record "Flat timing of the top and its engines" does. Shift mode has no Liberty view, so you time
 it flat with ``fbc_top_shift.sdc``.
 
-The whole sign-off runs of runs 10 and 12 ran the DRC deck on 150 of the top's 750 windows and on
+The whole sign-off runs of the release build ran the DRC deck on 150 of the top's 750 windows and on
 36 of the engine's 169, and did not judge the markers of the rules that the kit's stock blocks also
 break (14 rules at the top, 11 in the engine). The kit has no LVS deck and no antenna rules, so
 LVS traced the metal and vias of the GDS to the cells' pins and took each memory as its LEF pins.
@@ -92,7 +92,7 @@ north edge, and everything else leaves on the south edge. Pins on M5 are 0.024 u
 to M7, and M8 and M9 carry power only. The abstract obstructs M1 to M9 over the whole outline, so
 no chip wire may cross the block.
 
-Pins of run 12, with positions as the x of the pin centre:
+Pins of run 18, with positions as the x of the pin centre:
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ asynchronous in your own constraints.
 The block builds its own clock trees from its pins. Its port budgets count from the clock at its
 registers, not at the pin, so the chip's tree must clock the neighbours' flops at the same time as
 the block's registers. These are the insertion delays from the pins, from ``make figures`` in the
-clean-checkout build:
+release build:
 
 .. list-table::
    :header-rows: 1
@@ -205,19 +205,19 @@ clean-checkout build:
      - FF, min to max (mean)
    * - ``clk``
      - top registers
-     - 375.9 to 398.9 ps (379.7 ps)
-     - 214.3 to 228.6 ps (217.7 ps)
+     - 398.4 to 420.1 ps (402.8 ps)
+     - 240.5 to 259.3 ps (246.0 ps)
    * - ``clk``
      - engine registers
-     - 362.2 to 387.3 ps
-     - 212.4 to 238.7 ps
+     - 376.1 to 399.2 ps
+     - 221.6 to 248.1 ps
    * - ``hclk``
      - registers
-     - 108.5 to 112.9 ps (111.5 ps)
-     - 63.2 to 66.1 ps (64.9 ps)
+     - 108.5 to 113.8 ps (110.5 ps)
+     - 62.5 to 66.9 ps (64.9 ps)
 
 The port registers must stay within 30 ps of the mean (ASAP7's sign-off bar). In the same build
-the top's ``clk`` port registers lie at 375.9 to 396.4 ps at SS, with a mean of 379.2 ps.
+the top's ``clk`` port registers lie at 398.4 to 416.3 ps at SS, with a mean of 401.9 ps.
 
 Resets
 ======
@@ -323,8 +323,8 @@ The interconnect's slave port runs on ``clk``.
      - 5 fF load
      - capture within 550 ps
 
-The top's worst setup path starts at ``axi_awready`` (+87.9 ps in the layout's own timing report
-of run 12), so the AXI inputs have the least margin of any port.
+The top's worst setup path starts at ``axi_awready`` (+101.5 ps at the top's sign-off of the
+release build), so the AXI inputs have the least margin of any port.
 
 AHB-Lite slave
 --------------
@@ -481,7 +481,7 @@ and ``scan_out`` bit:
      - ``clk``
      - 2,375 each
 
-That is 40,129 scan flops in 19 chains, from the chain files of runs 10 and 12. Each stage drives
+That is 40,129 scan flops in 19 chains, from the chain files of runs 17 and 18. Each stage drives
 the next from QN, so a chain of n flops returns its input inverted n times, and the chains of 141
 and 2,375 flops invert. A full load takes 2,375 shift cycles, 23.75 us at 100 MHz. The chain order
 is in ``build/fbc_top/place/scan_chains.csv`` and ``build/fbc_engine/place/scan_chains.csv``,
@@ -635,43 +635,43 @@ the drop in your bumps, package and chip grid is not part of it.
      - Limit at the measured peak
      - Run
    * - ``fbc_engine``
-     - 33.8 mW
-     - 0.312 %
+     - 32.9 mW
+     - 0.307 %
      - 0.6 %
-     - sign-off of run 10
+     - sign-off of run 17
    * - ``fbc_top`` with its four engines
-     - 150.0 mW
-     - 1.500 % (VDD)
+     - 145.8 mW
+     - 1.462 % (VDD)
      - 1.8 %
-     - sign-off of run 12
+     - sign-off of run 18
 
-The two drops add to 1.81 % against the 2.4 % that the specification allows at the measured peak
-(3 % at 1.25 times peak power). Two blocks draw 300 mW at peak.
+The two drops add to 1.77 % against the 2.4 % that the specification allows at the measured peak
+(3 % at 1.25 times peak power). Two blocks draw about 292 mW at peak.
 
 Open items and deviations
 =========================
 
 These are open:
 
-* The cell count is 178,610 routed cells (four engines of 41,223 and a top of 13,718) against the
-  planned 108,000, with ``NUM_STEPS`` already at its least value of 3. Hold buffers, mostly on
-  scan shift paths, make up about 28,100 of the 70,600 cells above the plan, and the output FIFO,
-  the two-lane wavelet and the coefficient writer are over their plan too.
-* The engine's hold margin is thin, +4.9 ps at FF in the engine's sign-off and in the flat timing
-  of both levels.
-* Some mutants survive the testbench. They are listed in "Runs", record "Gate-level runs of the
-  top".
+* The cell count is 161,687 routed cells (four engines of 37,437 and a top of 11,939, runs 17
+  and 18) against the planned 108,000, with ``NUM_STEPS`` already at its least value of 3. The
+  two-lane wavelet, the 16-word output FIFO, the coefficient writer and the buffers on the top's
+  long wires are over the first plan ("Florissant-FBC specification", section "Size").
+* Hold repair leaves 2,142 cells in each engine and 1,946 at the top, above the aim of about
+  1,500 and 1,000. They sit on the memories' inputs, which hold for 50 ps at every corner, and on
+  the resolve stream's inputs, whose minimum input delay is 0.
+* Some mutants survive the testbench, each for a stated reason. They are listed in "Runs",
+  record "Gate-level runs of the top".
 
 The interface has open points of its own on an error clear that meets an error event and on a
 disable during a main reset ("Florissant-FBC interface", section "Open points").
 
 The deviations from the kit and the plan are these:
 
-* The layout and sign-off read a copy of the 128x64 register file's LEF whose M4 supply stripes
-  stand 96 nm from the signal pins, as the 64x64 register file's LEF has them. The kit's LEF keeps
-  24 nm, under the 72 nm that wide M4 needs, and left 610 router markers at those pins.
 * Sign-off reads copies of the memories' Liberty views without their power figures. It adds the
   specification's memory power estimate to what a view states, and the kit's views state 5.4 mW
   of placeholder clock-pin energy for each register file.
-* Hold repair adds 6,098 buffers to each engine and 3,723 to the top (runs 10 and 12), mostly on
-  scan shift paths.
+* While the engine is routed, an M5 blockage over each 128x64 register file's pin column keeps
+  the router's vias off those pins, because the kit's LEF puts the M4 supply stripes 24 nm from
+  the signal pins. The blockage is gone from the database and the views, and every memory is
+  read with the kit's LEF.
