@@ -57,14 +57,14 @@ The run of record is the ``make signoff`` of a clean checkout of commit 3939be7 
 whose layouts equal runs 17 and 18, with ``FLAT_JOBS=4`` and 4 threads each. It read these
 sign-off outputs:
 
-============================================== ============ =================================
-File                                           SHA-256      Written by
-============================================== ============ =================================
-``build/signoff/fbc_top/layout/final.v``       505b2c1804bd top's whole run, from its DEF
-``build/signoff/fbc_engine/layout/final.v``    8cbf5778f633 engine's whole run
-``build/signoff/fbc_top/parasitics/SS.spef``   45aba5b09fff top's whole run
+=============================================== ============ =================================
+File                                            SHA-256      Written by
+=============================================== ============ =================================
+``build/signoff/fbc_top/layout/final.v``        505b2c1804bd top's whole run, from its DEF
+``build/signoff/fbc_engine/layout/final.v``     8cbf5778f633 engine's whole run
+``build/signoff/fbc_top/parasitics/SS.spef``    45aba5b09fff top's whole run
 ``build/signoff/fbc_engine/parasitics/SS.spef`` ab45723f3221 engine's whole run
-============================================== ============ =================================
+=============================================== ============ =================================
 
 A session took 462 to 487 s, four at once. The annotation report lists 475 drivers without
 parasitics, none of them with a load. The port budgets counted from ``u_master.word[31]`` on
@@ -101,14 +101,14 @@ of record was the ``make signoff`` of a clean checkout of commit 1c8a4ce, whose 
 equal runs 10 and 12 (``README.rst``), with ``FLAT_JOBS=1`` and 8 threads. It read these sign-off
 outputs:
 
-============================================== ============ =================================
-File                                           SHA-256      Written by
-============================================== ============ =================================
-``build/signoff/fbc_top/layout/final.v``       42622d3a9239 top's whole run, from its DEF
-``build/signoff/fbc_engine/layout/final.v``    b1f38aaac2cb engine's whole run
-``build/signoff/fbc_top/parasitics/SS.spef``   ce69ee6559db top's whole run
+=============================================== ============ =================================
+File                                            SHA-256      Written by
+=============================================== ============ =================================
+``build/signoff/fbc_top/layout/final.v``        42622d3a9239 top's whole run, from its DEF
+``build/signoff/fbc_engine/layout/final.v``     b1f38aaac2cb engine's whole run
+``build/signoff/fbc_top/parasitics/SS.spef``    ce69ee6559db top's whole run
 ``build/signoff/fbc_engine/parasitics/SS.spef`` c811916cf3e1 engine's whole run
-============================================== ============ =================================
+=============================================== ============ =================================
 
 Sign-off writes the same extraction for every corner, so SS and FF read the same file at each
 level. A functional session took 418 to 473 s and a shift session about 220 s. The annotation
