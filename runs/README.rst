@@ -434,7 +434,7 @@ Gates fed by gates                     249       5         304     249
 Register data through gates            1,027     944       1,842   1,321
 Register data across gated branches    0         2         0       0
 Ports                                  92        45        28      10
-**Total**                              **6,095** **2,142** **3,723** **1,946**
+Total                                  6,095     2,142     3,723   1,946
 ====================================== ========= ========= ======= =======
 
 Of the engine's 9,500 shift links, 5,762 crossed gated branches in run 10 (2,988 of them
@@ -489,3 +489,62 @@ The aim of about 1,500 hold cells in the engine and 1,000 at the top is not reac
 is the memories' own hold time, the margin that the routes need, and the ports' budgets. The
 engine's setup slack fell by 15 ps. Its worst path now runs inside the first wavelet level (from
 ``stage_tag[27]`` to ``window_ycc[295]``) and holds no hold cell.
+
+Release build
+-------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was run in a clean checkout with an empty build
+folder and an empty home folder, first on commit a1c3afc and then on commit 3939be7, which is
+release 1.0.
+
+The first run (71 min) rebuilt both levels with the figures of runs 17 and 18 and gave SIGNOFF
+PASS at both levels, and every check of the project's own passed but one. Flat timing failed
+hold at FF in functional mode by 1.1 ps, and the timing reports' flat session with it::
+
+    flat timing: func  FF setup    261.8 ps  hold     -1.1 ps  engines    436.7 / 8.1 ps  boundary    417.0 / 24.1 ps  FAIL (546 s)
+
+The path ran from the port ``rs_tile[12]`` through its input buffer and one HB4xp67 cell to
+``u_dispatcher.in_tile[12]``, clocked at 264.2 ps, with the input delay counted from a clock
+arrival of 221.8 ps. The constraints place the port budgets at the register nearest the mean
+clock arrival. The top's sign-off sees the engines as macros, so that mean is the top's
+registers' (about 246 ps at FF), and there the port has +8.5 ps. In the flat session the
+engines' registers joined the mean and moved the reference 40 ps earlier. With runs 10 and 12
+the engines' and the top's registers had been within a few ps of each other, which hid the
+difference. The flat sessions now find the top's own reference registers first and read a copy
+of the constraints that names them (commit 3939be7). On the same layouts, func FF hold is then
++8.1 ps, the engines' own worst.
+
+The second run took 72 min and gave:
+
+=================================== =============================== ===============================
+Check                               First run (a1c3afc)             Second run (3939be7)
+=================================== =============================== ===============================
+Engine sign-off                     SIGNOFF PASS, 28 checks         SIGNOFF PASS, 28 checks
+Top sign-off                        SIGNOFF PASS, 29 checks         SIGNOFF PASS, 29 checks
+Scan shift                          4 and 19 chains pass            4 and 19 chains pass
+Four-state ``workload``             RTL and netlists pass           RTL and netlists pass
+Flat timing                         func FF hold -1.1 ps, fail      every session passes
+Figures                             pass                            pass
+Register file markers               0 markers, pass                 0 markers, pass
+Grid inputs                         equal the record, pass          equal the record, pass
+Hand-off and timing reports         flat func FF fails              12 sessions pass
+Exit status and time                2 after 71 min                  0 after 72 min
+=================================== =============================== ===============================
+
+The layouts, the sign-off figures and ``runs/signoff.csv`` equal the first run's. The excerpts
+``signoff_fbc_engine.txt`` and ``signoff_fbc_top.txt`` are from this run, as are
+``figures.txt``, ``timing_reports.txt``, the flat timing in ``flat_timing.rst`` and the scan
+shift and four-state runs in ``dft_and_x.rst``.
+
+``signoff run --release`` then ran on each level in the same checkout, with folders of their
+own:
+
+::
+
+    SIGNOFF PASS fbc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs passed every check, the record check among them, which compared each figure
+with the rows that the release build had written to ``runs/signoff.csv``. The engine's run took
+20 min and the top's 19 min, beside a CI run of commit 3939be7 on the same machine, which passed
+12 of 12 steps in 20 min.

@@ -11,104 +11,104 @@ packer.
 
 ![Routed top level: four engine partitions around the spine, with the staging memories and the write master in the spine](runs/fbc_top_routed.png)
 
-Both levels are taken through synthesis, floorplan, power grid, scan, placement, clock tree,
-routing and GDS, and both give **SIGNOFF PASS** in whole runs of the sign-off command
-(`runs/signoff_fbc_engine.txt`, `runs/signoff_fbc_top.txt`). `make signoff` was run end to end
-in a clean checkout of commit 1c8a4ce: it rebuilt both levels with the same figures as runs 10
-and 12, gave SIGNOFF PASS at both levels, and the project's own checks on the routed netlists
-passed (scan shift of every chain, the four-state runs, flat timing across both levels, the
-layout and clock figures, the hand-off views). The RTL is frozen. The cell count stays above
-the plan (see `signoff/pending`).
+Release 1.0 is commit 3939be7. `make signoff` in a clean checkout of it, with an empty build
+folder and an empty home folder, rebuilt both levels from the sources in 72 minutes and gave
+**SIGNOFF PASS** at both levels (`runs/signoff_fbc_engine.txt`, `runs/signoff_fbc_top.txt`),
+and every check of the project's own passed on the routed layouts. `signoff run --release` then
+gave SIGNOFF PASS at both levels in the same checkout (record "Release build"). The layouts equal runs 17
+and 18 of `runs/README.rst`. The cell count stays above the requirement's plan, the one item in
+`signoff/pending`, and the open items below say why.
 
 ## Targets and results
 
-Figures come from the engine's layout of commit 4cd9be4 and the top's of commit 74a846c (runs 10
-and 12 in `runs/README.rst`) and the whole sign-off runs of both levels on them, unless the row
-says otherwise. The engine's RTL and constraints are the same in both commits.
+Figures come from the release run unless the row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Input rate | 7,960 pixels a kcycle or more | 8,000 | testbench `workload` | met |
 | Output rate | 15,920 bytes a kcycle or more | 16,000 | testbench `workload` | met |
-| Testbench, gate-level runs, coverage | all pass, 90 % | 9 of 9 runs, 18 of 18 gate-level runs and 100 % lines and branches at both levels | sign-off of both levels | met |
-| Main clock at SS, both modes, 5 % OCV | no negative setup slack | engine +51.7 ps, top +87.2 ps | sign-off of both levels | met |
-| Hold at FF | no negative hold slack | engine +4.9 ps, top +6.4 ps | sign-off of both levels | met |
-| Flat timing of both levels, both modes | no negative slack | setup +51.8 ps (func SS), hold +4.9 ps (func FF) | `runs/flat_timing.rst` | met |
-| SLVT share | 25 % of cells at most | engine 1.9 %, top 2.0 %, chip 1.9 % | `runs/figures.txt` | met |
+| Testbench, gate-level runs, coverage | all pass, 90 % | bench check 12 of 12 items at the engine and 14 of 14 at the top (ten runs, `block_count` among them), 18 of 18 and 20 of 20 gate-level items, 100 % lines and branches at both levels | sign-off of both levels | met |
+| Main clock at SS, both modes, 5 % OCV | no negative setup slack | engine +36.7 ps, top +101.5 ps | sign-off of both levels | met |
+| Hold at FF | no negative hold slack | engine +8.1 ps, top +8.5 ps | sign-off of both levels | met |
+| Flat timing of both levels, both modes | no negative slack | setup +36.7 ps (func SS), hold +8.1 ps (func and shift FF), every group of both modes at SS and FF | `runs/flat_timing.rst` | met |
+| SLVT share | 25 % of cells at most | engine 2.4 %, top 2.3 %, chip 2.4 % | `runs/figures.txt` | met |
 | Starting utilization of each engine | 56 % | 55.9 % (engine 120.5 x 120.7 um) | `runs/figures.txt` | met |
-| Channels between partitions | 10 um at most | 5.36 um north to south (top die 291.1 x 248.9 um, 72,470 um2) | `runs/figures.txt`, sign-off | met |
-| Placed cells | about 108,000 | 178,610 routed (4 x 41,223 + 13,718) | runs 10, 12 | open |
-| Static IR drop at peak power | 0.6 % engine, 1.8 % top | engine 0.312 % (33.8 mW), top 1.500 % (150.0 mW) | sign-off of both levels | met |
+| Outline | engine 14,550 um2, top 72,500 um2 at most | engine 14,540 um2, top 72,470 um2 (291.1 x 248.9 um) | sign-off goals | met |
+| Channels between partitions | 10 um at most | 5.36 um north to south | `runs/figures.txt` | met |
+| Placed cells | about 108,000 | 161,687 (4 x 37,437 + 11,939) | runs 17 and 18 | open |
+| Static IR drop at peak power | 0.6 % engine, 1.8 % top | engine 0.307 % (32.9 mW), top 1.462 % (145.8 mW) | sign-off of both levels | met |
+| Combined drop, both levels at 1.25 times peak power | 3 % per rail | VDD 2.17 %, VSS 1.82 % (engine run 17 and top run 18) | `make ir-maps` | met |
 | Equivalence and RTL match | proved | both levels | sign-off of both levels, CI | met |
-| Mutants caught | 85 % of all, 70 % of control | engine 26 of 30 and 18 of 20, top 27 of 30 and 18 of 20 | sign-off mutants | met |
-| DRC, LVS, routing, grid | clean | both levels clean | sign-off of both levels | met |
-| Register and port skew (ASAP7 bar 30 ps) | 30 ps at most | engine 13.6 and 7.4 ps, top 25.7 and 5.0 ps | sign-off of both levels | met |
-| Clock skew across the engine boundary, flat | no target; reported | launch minus capture, top to engine -22.2 to +28.2 ps, engine to top -16.2 to +21.7 ps (SS and FF) | `runs/figures.txt` | reported |
-| Scan shift, four-state runs | every chain shifts, no unknown control output after reset | 4 and 19 chains; 9 of 9 runs on the RTL and on the routed netlists | `runs/dft_and_x.rst` | met |
+| Mutants caught | 85 % of all, 70 % of control | engine 26 of 30 and 18 of 20, top 28 of 30 and 19 of 20 | sign-off mutants | met |
+| DRC, LVS, routing, grid | clean | both levels clean, with the kit's views of every memory | sign-off of both levels | met |
+| Register and port skew (ASAP7 bar 30 ps) | 30 ps at most | engine 15.6 and 6.4 ps, top 22.1 and 15.9 ps | sign-off of both levels | met |
+| Clock skew across the engine boundary, flat | no target; reported | launch minus capture, top to engine -3.4 to +25.5 ps, engine to top -26.0 to -2.9 ps (SS and FF) | `runs/figures.txt` | reported |
+| Scan shift, four-state runs | every chain shifts, no unknown control output after reset | 4 and 19 chains; the four-state `workload` run on the RTL and on the routed netlists, with the clock gate and memory checks bound | `runs/dft_and_x.rst` | met |
+| Hold cells | about 1,500 an engine and 1,000 at the top (aim) | 2,142 and 1,946 (6,095 and 3,723 before) | runs 17 and 18 | not reached |
 
-Cells by level and unit, at the first synthesis (four candidates, commit c518983), after
-`NUM_STEPS` was set to 3 and at placement (CI run of commit 4453fd4, runs 6 and 7):
-
-| Level or unit | Planned | Synthesis, 4 candidates | Synthesis, 3 candidates | Placed, 3 candidates |
-|---|---|---|---|---|
-| `fbc_engine` | 24,000 | 34,917 | 31,705 | 33,816 |
-| quantizer | 10,000 | 9,283 | 6,560 | - |
-| packer and output FIFO | 4,000 | 7,125 | 7,132 | - |
-| rate controller, transform, schedule | 3,000 | 1,211 (rate controller) | 1,051 (rate controller) | - |
-| wavelet, both levels | 4,500 | 9,032 | 9,033 | - |
-| buffer control (input, coefficient writer) | 2,500 | 2,912 | 2,913 | - |
-| `fbc_top` (own logic) | 12,000 | 5,225 | 5,220 | 7,747 |
-| four engines and the top | 108,000 | 144,893 | 132,040 | 143,011 |
-
-Open items and their figures stand in `signoff/pending`. The run table and the records of each
-run that decided something are in `runs/README.rst`.
+The grid's drop margin comes from the sign-off of engine run 17 and top run 18, and
+`make grid-check`, part of `make signoff`, fails when the grid's scripts, settings or bump map
+differ from theirs (`flow/grid_digest.toml`). The cells of each unit, synthesized and placed,
+stand in the Size section of `doc/spec.rst`.
+The run table and the records of every run that decided something are in `runs/README.rst`,
+the timing reports' summary in `runs/timing_reports.txt` and the static drop maps in
+`runs/ir_*.png`.
 
 ## Deviations
 
-* The layout and sign-off read a copy of the 128x64 register file's LEF whose M4 supply stripes
-  stand 96 nm from the signal pins, as the 64x64 register file's LEF has them. The kit's LEF
-  keeps 24 nm, under the 72 nm that wide M4 needs, and left 610 router markers at those pins.
 * Sign-off reads copies of the memories' Liberty views without their power figures, because it
   adds the specification's memory power estimate to what a view states, and the kit's views
-  state 5.4 mW of placeholder clock-pin energy for each register file.
-* Hold repair adds 6,098 buffers to each engine and 3,723 to the top (runs 10 and 12), mostly on
-  scan shift paths, about 28,100 of the 70,600 routed cells above the plan.
+  state 5.4 mW of placeholder clock-pin energy for each register file. Timing arcs and geometry
+  are the kit's.
+* The layout keeps vias off the 128x64 register files' pin columns during the route, by an M5
+  blockage that is removed before the database is written, so that the router enters those
+  pins along M4. The kit's LEF is read unchanged.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the reference model with its tests and vectors, the RTL
-of both levels at full size, now frozen, the self-checking testbench (nine runs, full
-throughput, the mutant bar met at both levels), constraints of both levels in both modes with
-every exception explained, synthesis, the floorplan with macro and pin placement by query, the
-power grid and bump map, scan swap and stitching, placement, clock trees, routing and GDS of
-both levels, SIGNOFF PASS of both levels in whole runs, the project's own checks on the routed
-netlists (scan shift, four-state, flat timing, layout and clock figures), the hand-off views
-(`make handoff`) and CI.
+of both levels at full size, frozen since commit 4cd9be4, the self-checking testbench (its runs
+at full throughput and the mutant bar met at both levels), constraints of both levels in both
+modes with every exception explained, synthesis, the floorplan, the power grid and bump map,
+scan swap and stitching by clock gate, placement, clock trees, routing and GDS of both levels
+with the kit's memory views, SIGNOFF PASS of both levels in the release run and with
+`--release`, the project's own checks on the routed layouts (scan shift, four-state runs with
+the cell checks, flat timing, layout and clock figures, register file markers, the grid's
+inputs), the hand-off views and timing reports (`make handoff`), the integration guide
+(`doc/integration.rst`) and CI.
 
-Open: the cell count (above the plan even with `NUM_STEPS` at its least value of 3, mostly hold
-buffers on scan shift paths), the engine's thin hold margin (+4.9 ps at FF), and the surviving
-mutants listed in `runs/README.rst`.
+Open:
 
-RTL freeze: the RTL of commit 4cd9be4 is frozen. A later RTL change needs a reason from a
-report, a review or a failing test, given in its commit message and in `runs/README.rst`.
+| Item | Best figure | Cause |
+|---|---|---|
+| Placed cells (`signoff/pending`) | 161,687 against about 108,000 (runs 17 and 18) | units that the first plan sized too small for the throughput (the two-lane wavelet, the 16-word output FIFO, the coefficient writer), buffers on the top's long wires, and hold cells; `NUM_STEPS` is at its least value of 3 |
+| Hold cells above the aim | 2,142 an engine and 1,946 at the top | the memories' 50 ps input hold at every corner, the 5 ps margin that the routes need, and the resolve stream's minimum input delay of 0 |
+| Surviving mutants | engine 4 of 30 and 2 of 20, top 2 of 30 and 1 of 20 in the sign-off's draw, each with its reason in `runs/README.rst` | five of them (a clock or clock gate inverted, a test enable inverted, a read enable stuck, a FIFO count bit) are caught only by the four-state runs' cell checks, since the sign-off's bench may not reach inside the design; four (engine 103 and 110, top 4 and 100) change no value that any input can reach under the fixed block schedule |
+
+RTL freeze: the RTL of commit 4cd9be4 is frozen, and release 1.0 carries it unchanged. A later
+RTL change needs a reason from a report, a review or a failing test, given in its commit message
+and in `runs/README.rst`.
 
 ## Using the repository
 
 You need the tools of the machine that this project runs on: the sign-off command `signoff`,
-the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
-Verilator, Python 3.11 with pytest, and the ASAP7 platform under `$FLOW_HOME`. Make `build` a
-link to a folder outside the checkout if you want results kept elsewhere.
+the synthesis, layout, simulation and equivalence tools named in `tools/README.rst` (which also
+gives their versions and which tool runs each step), OpenROAD, Verilator, KLayout's Python
+module, Python 3.11 with pytest, and the ASAP7 platform under `$FLOW_HOME`. Make `build` a link
+to a folder outside the checkout if you want results kept elsewhere.
 
 | Command | What it does |
 |---|---|
 | `make ci` (or `bash .ci/run`) | the test command: model tests, `signoff` lock, design, bench, mutant and coverage checks of both levels, synthesis, engine placement, equivalence of the placed engine, early sign-off checks of both levels and the floorplan check |
 | `make synth` | synthesis of both levels |
 | `make place-engine`, `make final-engine`, `make abstract-engine`, `make final-top` | floorplan, grid, scan and placement, then clock tree, routing, filler and GDS of each level, and the routed engine's abstract for the top |
-| `make scan-shift-engine`, `make scan-shift-top`, `make four-state` | the scan shift simulation of every chain and the four-state run (`FOUR_STATE_NETLIST=build/fbc_top/final/fbc_top.v` runs the routed netlists) |
+| `make scan-shift-engine`, `make scan-shift-top`, `make four-state` | the scan shift simulation of every chain and the four-state runs (`FOUR_STATE_NETLIST=build/fbc_top/final/fbc_top.v` runs the routed netlists) |
 | `make flat-timing`, `make figures` | flat timing of the routed top with its four engines, and the SLVT share, utilization, channels, clock arrival and skew at port registers and across the levels |
-| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, the constraints of both modes, and the bump map |
-| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and the project's own checks: scan shift of the routed netlists, the four-state runs, flat timing, the figures and the hand-off views; 84 minutes on 15 cores |
+| `make hold-classes-engine`, `make hold-classes-top`, `make memory-markers` | the hold cells of a routed level by what they repair, and the router markers that the 128x64 register file's own geometry does not explain |
+| `make ir-maps`, `make grid-check` | the static drop maps of each level and rail with the combined figure, and the check that the grid's inputs are those of the runs that met the drop margin |
+| `make handoff` | the hand-off of both levels in `build/handoff`: database, DEF, GDS, abstract LEF, Liberty at three corners, netlist, SPEF at three corners, the constraints of both modes, the bump map, the timing reports of both modes and a manifest |
+| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own; 72 minutes on 15 cores |
 | `make equiv-engine` | proof of the last engine netlist against the RTL |
 | `make early` | `signoff run --early` on both levels |
 
