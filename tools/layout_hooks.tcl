@@ -6,3 +6,17 @@
 proc clock_tree_limits {} {
   return [list -max_sink_slew $::clock_sink_slew -max_skew $::clock_max_skew]
 }
+
+# Keep the routed design's other cells in place during the ECO's repairs
+# laypnr's repair_timing moves cells along late paths and may place a crowded
+# die again, which would throw away the wires around them.
+proc eco_repair_options {} {
+  return {-skip_cell_moves -skip_placing_again}
+}
+
+# Pad only the ends that miss the hold margin
+# laypnr's hold repair also pads ends that meet the margin narrowly, against
+# coupling that sign-off does not time, which added hundreds of cells.
+proc hold_repair_options {} {
+  return {-hold_missed_only}
+}
