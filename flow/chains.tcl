@@ -12,36 +12,6 @@ proc pin_net {iterm name} {
   return $net
 }
 
-# Clock gate that a clock pin hangs below, or its port where none
-proc clock_gate {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    if {[$driver findITerm CLK] ne "NULL"} {
-      return [$driver getName]
-    }
-    set inputs [lmap candidate [$driver getITerms] {expr {[$candidate isInputSignal] ? $candidate : [continue]}}]
-    if {[llength $inputs] != 1} {
-      break
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  error "no clock gate or port found above [[$iterm getInst] getName]"
-}
-
 # Order items {inst x y ...} along a serpentine in bands of the given height
 proc serpentine {items height} {
   array set bands {}
@@ -70,7 +40,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  dict lappend domains [clock_port [$inst findITerm CLK]] [list $inst $x $y [clock_gate [$inst findITerm CLK]]]
+  dict lappend domains [clock_source [$inst findITerm CLK]] [list $inst $x $y [clock_source [$inst findITerm CLK] 1]]
 }
 dict for {clock flops} $domains {
   puts "scan flops on $clock: [llength $flops]"

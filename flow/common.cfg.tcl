@@ -42,12 +42,14 @@ set clock_max_skew 25.0
 set clock_slew_limit 60.0
 
 # Timing repair after the tree
-# The hold margin covers the step from estimated to extracted wires. Hold
-# repair may add up to 40% more cells, since every scan shift path and input
-# port needs delay at the fast corner.
+# At the extraction's worst hold endpoints the placement estimate read hold
+# 1.5 ps high on average, and the ECO stage mends the rest on extracted
+# wires. Hold repair may add up to 40% more cells, since every scan shift
+# path and input port needs delay at the fast corner.
 set setup_margin 5.0
-set hold_margin 5.0
+set hold_margin 2.0
 set hold_buffer_percent 40
+set cts_hold_repair 1
 
 # Delay cells that only hold repair may add
 # Each gives 10 to 30 ps at the fast corner in one cell, where a memory's
@@ -63,11 +65,36 @@ set routing_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_floor -20.0
 set route_hold_floor -5.0
 
+# Hold repair on global routes
+# Left out: the ECO stage repairs hold on the extracted wires, where the
+# engine needed 323 cells that repair on global routes had taken 583 for.
+set route_hold_repair 0
+set route_hold_margin 2.0
+
+# Repair on extracted wires
+# Sign-off wants 30 ps of setup slack at SS and 5 ps of hold at FF in both
+# modes. The stage extracts and times as sign-off does, so these are its
+# targets with nothing added.
+set eco_setup_margin 30.0
+set eco_hold_margin 5.0
+
+# Rounds of repair, routing and extraction at most
+set eco_rounds 4
+
+# Sites that an ECO may move a cell that it did not change, counted along
+# the row and across rows
+set eco_max_displacement 10
+
 # Memories whose pin column the router keeps vias off, none by default
 set memory_pin_keepout_masters {}
 set memory_pin_keepout_layer M5
 set memory_pin_keepout_inside 0.1
 set memory_pin_keepout_outside 0.048
+
+# Extraction
+# Vias take the resistances of the kit's RC settings, in ohms, which its
+# rules file lacks. V9 has none there and takes V8's.
+set via_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # Picture
 set picture_resolution 0.08

@@ -144,11 +144,15 @@ report_shift_links "after the tree"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
+if {$cts_hold_repair} {
+  repair_hold $hold_margin
+} else {
+  puts "hold repair after the tree left out"
+}
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "hold repair: $hold_buffers cells added"
+file mkdir $results/cts
+write_endpoint_slacks $results/cts/endpoints_placement.txt
 
 # Legalize
 detailed_placement

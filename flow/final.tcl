@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set corners {slow typical fast}
-load_stage route
+load_stage eco
 
 # Check the placement and the grid once more
 check_placement -verbose
@@ -18,9 +18,7 @@ foreach net {VDD VSS} {
 save_stage final
 
 # Time the final design on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final/$design.spef
-read_spef $results/final/$design.spef
+extract_stage final
 
 set report_stage final
 set stage_figures {}

@@ -5,6 +5,9 @@
 LAYOUT_THREADS ?= 8
 LAYOUT_TOOL = $(or $(PNR),openroad) -exit -no_splash -threads $(LAYOUT_THREADS)
 PICTURE_TOOL = openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
+
+# Stages extract their layout with OpenROAD's extractor, as sign-off does
+EXTRACT_TOOL = openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_BUILD ?= build
 
@@ -13,7 +16,7 @@ fbc_engine_SDC ?= constraints/fbc_engine.sdc
 fbc_top_NETLIST ?= $(LAYOUT_BUILD)/fbc_top/synth/fbc_top.v
 fbc_top_SDC ?= constraints/fbc_top.sdc
 
-LAYOUT_COMMON := flow/setup.tcl flow/common.cfg.tcl
+LAYOUT_COMMON := flow/setup.tcl flow/common.cfg.tcl flow/extract.tcl
 ENGINE_ABSTRACT := $(LAYOUT_BUILD)/fbc_engine/abstract
 
 # Cell views for the GDS stream
@@ -36,7 +39,7 @@ define run_layout
 	@FLOW_DESIGN=$(1) FLOW_RESULTS=$(abspath $(LAYOUT_BUILD)/$(1)) \
 	  FLOW_NETLIST=$(abspath $($(1)_NETLIST)) FLOW_SDC=$(abspath $($(1)_SDC)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_ABSTRACTS=$(abspath $(ENGINE_ABSTRACT)) \
-	  FLOW_HOOKS=$(if $(LAYOUT_HOOKS),$(abspath $(LAYOUT_HOOKS))) $(4) \
+	  FLOW_HOOKS=$(if $(LAYOUT_HOOKS),$(abspath $(LAYOUT_HOOKS))) FLOW_EXTRACTOR="$(EXTRACT_TOOL)" FLOW_SETTINGS=$(FLOW_SETTINGS) $(4) \
 	  $(LAYOUT_TOOL) flow/$(2).tcl > $(LAYOUT_BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  && tail -n 12 $(LAYOUT_BUILD)/$(1)/logs/$(3).log \
 	  || { tail -n 40 $(LAYOUT_BUILD)/$(1)/logs/$(3).log; false; }
@@ -71,7 +74,10 @@ $(LAYOUT_BUILD)/$(1)/cts/$(1).odb: $(LAYOUT_BUILD)/$(1)/place/$(1).odb flow/cts.
 $(LAYOUT_BUILD)/$(1)/route/$(1).odb: $(LAYOUT_BUILD)/$(1)/cts/$(1).odb flow/route.tcl
 	$$(call run_layout,$(1),route,route)
 
-$(LAYOUT_BUILD)/$(1)/final/$(1).odb: $(LAYOUT_BUILD)/$(1)/route/$(1).odb flow/final.tcl
+$(LAYOUT_BUILD)/$(1)/eco/$(1).odb: $(LAYOUT_BUILD)/$(1)/route/$(1).odb flow/eco.tcl
+	$$(call run_layout,$(1),eco,eco)
+
+$(LAYOUT_BUILD)/$(1)/final/$(1).odb: $(LAYOUT_BUILD)/$(1)/eco/$(1).odb flow/final.tcl
 	$$(call run_layout,$(1),final,final)
 
 $(LAYOUT_BUILD)/$(1)/final/$(1).def $(LAYOUT_BUILD)/$(1)/final/$(1).v: $(LAYOUT_BUILD)/$(1)/final/$(1).odb ;
@@ -138,6 +144,8 @@ cts-engine: $(LAYOUT_BUILD)/fbc_engine/cts/fbc_engine.odb
 cts-top: $(LAYOUT_BUILD)/fbc_top/cts/fbc_top.odb
 route-engine: $(LAYOUT_BUILD)/fbc_engine/route/fbc_engine.odb
 route-top: $(LAYOUT_BUILD)/fbc_top/route/fbc_top.odb
+eco-engine: $(LAYOUT_BUILD)/fbc_engine/eco/fbc_engine.odb
+eco-top: $(LAYOUT_BUILD)/fbc_top/eco/fbc_top.odb
 final-engine: $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.odb $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.gds \
   $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.png
 final-top: $(LAYOUT_BUILD)/fbc_top/final/fbc_top.odb $(LAYOUT_BUILD)/fbc_top/final/fbc_top.gds \
@@ -149,6 +157,49 @@ hold-classes-engine: $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.odb
 
 hold-classes-top: $(LAYOUT_BUILD)/fbc_top/final/fbc_top.odb
 	$(call run_layout,fbc_top,../scripts/hold_classes,hold_classes)
+
+# Slack of the flow against sign-off's
+# For each level and mode, the flow's slack on the final extraction at sign-off's worst 100 setup
+# endpoints at SS and hold endpoints at FF, and the estimates after the tree and on global routes
+# against the route stage's extraction. Sign-off's run must have read the final layout that the
+# build holds.
+define correlation_rules
+$(LAYOUT_BUILD)/$(1)/correlation/endpoints_$(2).txt: $(LAYOUT_BUILD)/$(1)/final/$(1).odb scripts/endpoint_slacks.tcl
+	$$(call run_layout,$(1),../scripts/endpoint_slacks,endpoints_$(2),FLOW_MODE=$(2))
+endef
+
+$(foreach level,fbc_engine fbc_top,$(foreach mode,func shift,$(eval $(call correlation_rules,$(level),$(mode)))))
+
+CORRELATION_OUT ?= runs/correlation.txt
+
+correlation: $(foreach level,fbc_engine fbc_top,$(foreach mode,func shift,$(LAYOUT_BUILD)/$(level)/correlation/endpoints_$(mode).txt))
+	@{ echo "Flow slack against sign-off's, in ps, written by make correlation from layout $(LAYOUT_RUN_fbc_engine) (engine)"; \
+	  echo "and $(LAYOUT_RUN_fbc_top) (top). Differences are flow minus reference; 'under' counts ends where the flow reads less."; \
+	  echo; $(PYTHON) scripts/slack_correlation.py --header; \
+	} > $(CORRELATION_OUT).tmp
+	@for level in fbc_engine fbc_top; do \
+	  folder=$$($(PYTHON) scripts/signoff_layout.py --build $(LAYOUT_BUILD) $$level) || exit 1; \
+	  for mode in func shift; do \
+	    $(PYTHON) scripts/slack_correlation.py --flow $(LAYOUT_BUILD)/$$level/correlation/endpoints_$$mode.txt \
+	      --signoff $$folder/timing/$$mode/SS/sta.tsv $$folder/timing/$$mode/FF/sta.tsv --label "$$level $$mode" || exit 1; \
+	  done; \
+	  $(PYTHON) scripts/slack_correlation.py --flow $(LAYOUT_BUILD)/$$level/cts/endpoints_placement.txt \
+	    --reference $(LAYOUT_BUILD)/$$level/route/endpoints_extracted.txt --label "$$level placement" || exit 1; \
+	  $(PYTHON) scripts/slack_correlation.py --flow $(LAYOUT_BUILD)/$$level/route/endpoints_global.txt \
+	    --reference $(LAYOUT_BUILD)/$$level/route/endpoints_extracted.txt --label "$$level global route" || exit 1; \
+	done >> $(CORRELATION_OUT).tmp
+	@mv $(CORRELATION_OUT).tmp $(CORRELATION_OUT) && cat $(CORRELATION_OUT)
+
+.PHONY: correlation
+
+# Placed cells of a routed level by unit, as the specification's Size section lists them
+unit-cells-engine: $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.odb
+	$(call run_layout,fbc_engine,../scripts/unit_cells,unit_cells)
+
+unit-cells-top: $(LAYOUT_BUILD)/fbc_top/final/fbc_top.odb
+	$(call run_layout,fbc_top,../scripts/unit_cells,unit_cells)
+
+.PHONY: unit-cells-engine unit-cells-top
 
 # Router markers of the engine that the 128x64 register file's own pins and
 # supply stripes do not explain
@@ -164,7 +215,7 @@ check-floorplan-top: $(LAYOUT_BUILD)/fbc_top/place/fbc_top.odb
 	$(call run_layout,fbc_top,../scripts/check_floorplan,check_floorplan)
 
 .PHONY: hold-classes-engine hold-classes-top memory-markers
-.PHONY: handoff floorplan-engine place-engine abstract-engine floorplan-top place-top bump-map cts-engine cts-top route-engine route-top final-engine final-top \
+.PHONY: handoff floorplan-engine place-engine abstract-engine floorplan-top place-top bump-map cts-engine cts-top route-engine route-top eco-engine eco-top final-engine final-top \
 	check-floorplan-engine check-floorplan-top
 
 # Hand-off views and reports, and the power grid's figures

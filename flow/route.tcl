@@ -50,9 +50,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
+if {$route_hold_repair} {
+  repair_hold $route_hold_margin
+} else {
+  puts "hold repair on global routes left out, the ECO stage repairs hold"
+}
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "hold repair on global routes: $hold_buffers cells added"
 detailed_placement
@@ -61,6 +63,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 
 # Stop before detailed routing on a far miss
+write_endpoint_slacks $results/route/endpoints_global.txt
 set setup_slack [worst_slack -max -scene slow]
 set hold_slack [worst_slack -min -scene fast]
 puts [format "after repair on global routes: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_slack $hold_slack]
@@ -92,78 +95,12 @@ if {$antenna_faults > 0} {
   global_route -end_incremental
 }
 
-# Keep vias off the memories' pin columns
-# The kit's fakeregfile_128x64 has M4 supply stripes 24 nm inside its signal
-# pins. The router drops a via on a pin from M5 and pads its M4 inward for the
-# minimum area, into the stripe. A blockage on M5 over the pin column makes it
-# enter the pins along M4 from outside. It is taken off after the route.
-set pin_keepouts {}
-set keepout_layer [[ord::get_db_tech] findLayer $memory_pin_keepout_layer]
-set keepout_inside [ord::microns_to_dbu $memory_pin_keepout_inside]
-set keepout_outside [ord::microns_to_dbu $memory_pin_keepout_outside]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $memory_pin_keepout_masters [[$inst getMaster] getName]] < 0} {
-    continue
-  }
-  set box [$inst getBBox]
-  set pins_xmin 1e12
-  set pins_xmax -1e12
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    set pins_xmin [expr {min($pins_xmin, [$pin xMin])}]
-    set pins_xmax [expr {max($pins_xmax, [$pin xMax])}]
-  }
-  if {$pins_xmin == [$box xMin]} {
-    set keepout [list [expr {[$box xMin] - $keepout_outside}] [$box yMin] [expr {[$box xMin] + $keepout_inside}] [$box yMax]]
-  } elseif {$pins_xmax == [$box xMax]} {
-    set keepout [list [expr {[$box xMax] - $keepout_inside}] [$box yMin] [expr {[$box xMax] + $keepout_outside}] [$box yMax]]
-  } else {
-    error "signal pins of [$inst getName] are not on a side edge"
-  }
-  lappend pin_keepouts [odb::dbObstruction_create $block $keepout_layer {*}$keepout]
-}
-puts "memory pin keepouts: [llength $pin_keepouts] on $memory_pin_keepout_layer"
-
 # Route in detail
-# M1 is reached only for cell pins, so signals and clocks run on the
-# layers of set_routing_layers.
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $results/route/route_drc.rpt
+route_in_detail $results/route/route_drc.rpt
 
-foreach keepout $pin_keepouts {
-  odb::dbObstruction_destroy $keepout
-}
-
-# Fill every row
-# Each threshold voltage has fillers of its own implant, which stand beside
-# cells of that flavour.
-set fillers {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    foreach vt $cell_vts {
-      if {[$master getType] eq "CORE_SPACER" && [string match FILLER*_ASAP7_75t_$vt [$master getName]]} {
-        lappend fillers [$master getName]
-      }
-    }
-  }
-}
-if {[llength $fillers] == 0} {
-  error "no filler cells in the libraries"
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# Count the router's markers afresh
-drt::check_drc -output_file $results/route/drc.rpt
-set handle [open $results/route/drc.rpt]
-set drc_markers [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "router DRC markers: $drc_markers"
+# Fill every row and count the router's markers afresh
+fill_rows
+set drc_markers [router_markers $results/route/drc.rpt]
 
 # Measure the signal wires
 report_wire_length -summary
@@ -186,10 +123,8 @@ puts [format "signal wires: %.0f um, %d vias" $wire_length $vias]
 save_stage route
 
 # Time the routed design on extracted wires
-# Extraction comes after the checkpoint, since it drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route/$design.spef
-read_spef $results/route/$design.spef
+extract_stage route
+write_endpoint_slacks $results/route/endpoints_extracted.txt
 
 set report_stage route
 set stage_figures [list "edges over adjusted capacity" $crowded_edges "hold buffers on global routes" $hold_buffers \

@@ -13,6 +13,12 @@ set corners [list $corner]
 source [file join $flow_dir common.cfg.tcl]
 source [file join $flow_dir $design.cfg.tcl]
 
+# Take a run's own settings over the committed ones
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+  puts "settings of this run: $::env(FLOW_SETTINGS)"
+}
+
 if {[info exists ::env(LAYOUT_THREADS)]} {
   set threads $::env(LAYOUT_THREADS)
 }
@@ -115,8 +121,142 @@ proc save_stage {stage} {
   puts "checkpoint: $results/$stage/$design.odb"
 }
 
-# Follow a clock pin back through clock gates, buffers and inverters to its port
-proc clock_port {iterm} {
+# Extract a saved stage and time it on the result
+# The layout tool's own extraction gave 9 % more wire capacitance than sign-off's
+# and set the slack off by up to 6 ps. The stage's DEF is extracted instead as
+# sign-off extracts it, in a session of the extractor named by the make flow.
+proc extract_stage {stage} {
+  global results design flow_dir
+  set spef $results/$stage/$design.spef
+  file delete -force $spef
+  exec env FLOW_EXTRACT_DEF=[require_file $results/$stage/$design.def] FLOW_EXTRACT_SPEF=$spef \
+    {*}$::env(FLOW_EXTRACTOR) [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
+  read_spef [require_file $spef]
+}
+
+# Keep vias off the memories' pin columns during detailed routing
+# The kit's fakeregfile_128x64 has M4 supply stripes 24 nm inside its signal
+# pins. The router drops a via on a pin from M5 and pads its M4 inward for the
+# minimum area, into the stripe. A blockage on M5 over the pin column makes it
+# enter the pins along M4 from outside. The caller takes the blockages off
+# after the route.
+proc memory_pin_keepouts {} {
+  global memory_pin_keepout_masters memory_pin_keepout_layer memory_pin_keepout_inside memory_pin_keepout_outside
+  set block [current_block]
+  set keepouts {}
+  set layer [[ord::get_db_tech] findLayer $memory_pin_keepout_layer]
+  set inside [ord::microns_to_dbu $memory_pin_keepout_inside]
+  set outside [ord::microns_to_dbu $memory_pin_keepout_outside]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $memory_pin_keepout_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pins_xmin 1e12
+    set pins_xmax -1e12
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pins_xmin [expr {min($pins_xmin, [$pin xMin])}]
+      set pins_xmax [expr {max($pins_xmax, [$pin xMax])}]
+    }
+    if {$pins_xmin == [$box xMin]} {
+      set keepout [list [expr {[$box xMin] - $outside}] [$box yMin] [expr {[$box xMin] + $inside}] [$box yMax]]
+    } elseif {$pins_xmax == [$box xMax]} {
+      set keepout [list [expr {[$box xMax] - $inside}] [$box yMin] [expr {[$box xMax] + $outside}] [$box yMax]]
+    } else {
+      error "signal pins of [$inst getName] are not on a side edge"
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer {*}$keepout]
+  }
+  puts "memory pin keepouts: [llength $keepouts] on $memory_pin_keepout_layer"
+  return $keepouts
+}
+
+# Route in detail with the memories' pin columns kept free of vias
+# M1 is reached only for cell pins, so signals and clocks run on the layers
+# of set_routing_layers.
+proc route_in_detail {report} {
+  global signal_layers
+  set keepouts [memory_pin_keepouts]
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}
+
+# Fill every row, then connect the supplies and check the placement
+# Each threshold voltage has fillers of its own implant, which stand beside
+# cells of that flavour.
+proc fill_rows {} {
+  global cell_vts
+  set fillers {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach vt $cell_vts {
+        if {[$master getType] eq "CORE_SPACER" && [string match FILLER*_ASAP7_75t_$vt [$master getName]]} {
+          lappend fillers [$master getName]
+        }
+      }
+    }
+  }
+  if {[llength $fillers] == 0} {
+    error "no filler cells in the libraries"
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}
+
+# Count the router's markers on the design as it stands
+proc router_markers {report} {
+  drt::check_drc -output_file $report
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "router DRC markers: $count"
+  return $count
+}
+
+# Read the database that a check names in FLOW_CHECK_DB, or the given one
+proc read_checked_db {path} {
+  if {[info exists ::env(FLOW_CHECK_DB)]} {
+    set path $::env(FLOW_CHECK_DB)
+  }
+  read_db [require_file $path]
+  return $path
+}
+
+# Write the worst setup and hold slack of every timed endpoint, in ps
+proc write_endpoint_slacks {path} {
+  set handle [open $path w]
+  puts $handle "# endpoint\tsetup slack ps\thold slack ps"
+  foreach pin [sta::endpoints] {
+    puts $handle "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
+  }
+  close $handle
+  puts "endpoint slacks: $path"
+}
+
+# Repair hold with the delay cells freed for the call
+# The tool's hook may add options of its own.
+proc repair_hold {margin args} {
+  global hold_delay_cells hold_buffer_percent
+  set options $args
+  if {[info procs hold_repair_options] ne ""} {
+    lappend options {*}[hold_repair_options]
+  }
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent {*}$options
+  set_dont_use $hold_delay_cells
+}
+
+# Follow a clock pin back through buffers and inverters to its port
+# With gate set, the walk ends at the nearest clock gate and gives its name.
+proc clock_source {iterm {gate 0}} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -135,6 +275,9 @@ proc clock_port {iterm} {
     }
     set inst [$driver getInst]
     set next [$inst findITerm CLK]
+    if {$next ne "NULL" && $gate} {
+      return [$inst getName]
+    }
     if {$next eq "NULL"} {
       set inputs [lmap candidate [$inst getITerms] {
         expr {[$candidate isInputSignal] ? $candidate : [continue]}
@@ -146,7 +289,7 @@ proc clock_port {iterm} {
     }
     set net [$next getNet]
   }
-  error "no clock port found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  error "no clock [expr {$gate ? "gate or port" : "port"}] found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Count and area of cells by kind, as sign-off counts them: cells, taps,

@@ -2,11 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-set checked_db $results/place/$design.odb
-if {[info exists ::env(FLOW_CHECK_DB)]} {
-  set checked_db $::env(FLOW_CHECK_DB)
-}
-read_db [require_file $checked_db]
+set checked_db [read_checked_db $results/place/$design.odb]
 puts "checking $checked_db against the $design settings"
 
 set failures 0
@@ -449,7 +445,7 @@ dict for {chain members} $chains {
     if {$feed ne $previous || $inversions % 2} {
       lappend chain_faults "$name SI is not fed by the chain's previous stage"
     }
-    if {[clock_port [$inst findITerm CLK]] ne $clock} {
+    if {[clock_source [$inst findITerm CLK]] ne $clock} {
       lappend chain_faults "$name is not on $clock"
     }
     set previous [[$inst findITerm QN] getNet]

@@ -147,10 +147,20 @@ puts $summary_file [format "%-24s %12.1f %12.1f" "inside engines" $engine_setup 
 puts $summary_file [format "%-24s %12.1f %12.1f" "across engine boundary" $boundary_setup $boundary_hold]
 close $summary_file
 
-# Write the one-line summary and fail on negative slack
+# Write the one-line summary and fail under the closure margins
+# Setup keeps 30 ps at SS and hold 5 ps at FF in both modes, and the other
+# checks must not be negative. FLAT_SETUP_FLOOR and FLAT_HOLD_FLOOR override.
 set worst_setup [worst $setup]
 set worst_hold [worst $hold]
-set verdict [expr {$worst_setup < 0 || $worst_hold < 0 ? "FAIL" : "PASS"}]
+set setup_floor [expr {$corner eq "SS" ? 30.0 : 0.0}]
+set hold_floor [expr {$corner eq "FF" ? 5.0 : 0.0}]
+if {[info exists ::env(FLAT_SETUP_FLOOR)]} {
+  set setup_floor $::env(FLAT_SETUP_FLOOR)
+}
+if {[info exists ::env(FLAT_HOLD_FLOOR)]} {
+  set hold_floor $::env(FLAT_HOLD_FLOOR)
+}
+set verdict [expr {$worst_setup < $setup_floor || $worst_hold < $hold_floor ? "FAIL" : "PASS"}]
 set line [format "%-5s %-2s setup %8.1f ps  hold %8.1f ps  engines %8.1f / %.1f ps  boundary %8.1f / %.1f ps  %s" \
   $mode $corner $worst_setup $worst_hold $engine_setup $engine_hold $boundary_setup $boundary_hold $verdict]
 set line_file [open [file join $out_dir summary.txt] w]
@@ -158,6 +168,6 @@ puts $line_file $line
 close $line_file
 puts "flat timing: $line ([expr {[clock seconds] - $started}] s)"
 if {$verdict ne "PASS"} {
-  fail "negative slack in $mode at $corner"
+  fail "slack in $mode at $corner under $setup_floor ps of setup or $hold_floor ps of hold"
 }
 exit 0

@@ -2,11 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-set checked_db $results/final/$design.odb
-if {[info exists ::env(FLOW_CHECK_DB)]} {
-  set checked_db $::env(FLOW_CHECK_DB)
-}
-read_db [require_file $checked_db]
+set checked_db [read_checked_db $results/final/$design.odb]
 puts "reading hold cells of $checked_db"
 set block [current_block]
 
