@@ -110,20 +110,33 @@ signoff-ci-top: views
 	signoff run signoff/fbc_top.toml --only $(SIGNOFF_CI_CHECKS)
 
 # Scan shift through every chain of a laid-out netlist
-# The top's run takes the engine's netlist for all four engines. Point these at the routed
-# netlists once they exist.
-SCAN_NETLIST_fbc_engine ?= $(BUILD)/fbc_engine/place/fbc_engine.v
-SCAN_NETLIST_fbc_top ?= $(BUILD)/fbc_top/place/fbc_top.v
+# Each run checks the netlist against its level's chain file from the routed database, so both
+# default to the routed level. The top's run takes the engine's netlist for all four engines.
+SCAN_NETLIST_fbc_engine ?= $(BUILD)/fbc_engine/final/fbc_engine.v
+SCAN_NETLIST_fbc_top ?= $(BUILD)/fbc_top/final/fbc_top.v
 
-.PHONY: scan-shift-engine scan-shift-top four-state
+.PHONY: scan-shift-engine scan-shift-top scan-shift-swapped four-state
 
-scan-shift-engine: $(SCAN_NETLIST_fbc_engine)
-	$(PYTHON) tb/scan/scan_shift.py fbc_engine $(SCAN_NETLIST_fbc_engine) \
+scan-shift-engine: $(SCAN_NETLIST_fbc_engine) $(SCAN_CHAINS_fbc_engine)
+	$(PYTHON) tb/scan/scan_shift.py fbc_engine $(SCAN_NETLIST_fbc_engine) --chains $(SCAN_CHAINS_fbc_engine) \
 	  --out $(BUILD)/dft/fbc_engine --simulator $(SIMULATE)
 
-scan-shift-top: $(SCAN_NETLIST_fbc_top) $(SCAN_NETLIST_fbc_engine)
+scan-shift-top: $(SCAN_NETLIST_fbc_top) $(SCAN_NETLIST_fbc_engine) $(SCAN_CHAINS_fbc_top)
 	$(PYTHON) tb/scan/scan_shift.py fbc_top $(SCAN_NETLIST_fbc_top) --engine-netlist $(SCAN_NETLIST_fbc_engine) \
-	  --out $(BUILD)/dft/fbc_top --simulator $(SIMULATE)
+	  --chains $(SCAN_CHAINS_fbc_top) --out $(BUILD)/dft/fbc_top --simulator $(SIMULATE)
+
+# Scan shift of the engine on its chain file with two neighbouring flops of chain 1 exchanged
+# The run must fail on exactly those two flops, and the target fails if it does not.
+SCAN_SWAPPED := $(BUILD)/dft/bad/engine_swap
+
+scan-shift-swapped: $(SCAN_NETLIST_fbc_engine) $(SCAN_CHAINS_fbc_engine)
+	$(PYTHON) tb/scan/swap_flops.py $(SCAN_CHAINS_fbc_engine) $(SCAN_SWAPPED)/fbc_engine_chains.txt --chain chain1
+	@$(PYTHON) tb/scan/scan_shift.py fbc_engine $(SCAN_NETLIST_fbc_engine) --chains $(SCAN_SWAPPED)/fbc_engine_chains.txt \
+	  --out $(SCAN_SWAPPED)/run --simulator $(SIMULATE) | tee $(SCAN_SWAPPED)/scan_shift.txt; \
+	if [ "$$(grep -c 'not at their listed position' $(SCAN_SWAPPED)/scan_shift.txt)" = 1 ] && \
+	  grep -q '^chain 1 flops: 2 of ' $(SCAN_SWAPPED)/scan_shift.txt && grep -q '^SCAN FAIL: 1 of 4 chains' $(SCAN_SWAPPED)/scan_shift.txt; \
+	then echo "scan-shift-swapped: the swapped flops failed the run, as they must"; \
+	else echo "scan-shift-swapped: FAIL: the run did not fail on the two swapped flops alone"; exit 1; fi
 
 # Testbench runs in four states with the unknown value monitor
 # The RTL runs by default. With FOUR_STATE_NETLIST set to the top's laid-out netlist, the top and

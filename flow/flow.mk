@@ -221,3 +221,4 @@ check-floorplan-top: $(LAYOUT_BUILD)/fbc_top/place/fbc_top.odb
 # Hand-off views and reports, and the power grid's figures
 include flow/handoff.mk
 include flow/power.mk
+include flow/scan_chains.mk

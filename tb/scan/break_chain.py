@@ -2,23 +2,22 @@
 """Copy of a netlist with one scan chain link cut or two links crossed"""
 
 import argparse
-import csv
 import re
 import sys
 from pathlib import Path
+
+from scan_shift import netlist_name, read_chain_file
 
 INSTANCE = re.compile(r"^\s*[A-Za-z]\w*\s+(\\\S+|[A-Za-z_]\w*)\s+\(", re.M)
 
 
 def chain_members(path):
-    """Chain index -> instance names in shift order, as the netlist spells them"""
-    with open(path) as handle:
-        lines = [line for line in handle if not line.startswith("#")]
+    """Chain index (the scan_in bit) -> instance names in shift order, as the netlist spells them"""
     chains = {}
-    for row in csv.DictReader(lines):
-        name = row["instance"].replace("\\", "")
-        chains.setdefault(int(row["chain"]), []).append((int(row["position"]), name))
-    return {chain: [name for _, name in sorted(members)] for chain, members in chains.items()}
+    for chain in read_chain_file(path)[1]:
+        index = int(re.search(r"\d+", chain["scan_in"]).group(0))
+        chains[index] = [netlist_name(name) for name, _ in chain["flops"]]
+    return chains
 
 
 def scan_input_span(text, name):
