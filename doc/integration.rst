@@ -12,68 +12,102 @@ the staging memories, the write master and the registers at its south end.
 
 The function, the coded format, the ports and the registers are defined in "Florissant-FBC
 specification" and "Florissant-FBC interface", and this guide refers to their sections. Unless a
-figure says otherwise, it comes from the build of release 1.0: ``make signoff`` in a clean
-checkout of commit 3939be7, whose layouts equal the engine's run 17 and the top's run 18 (the run
+figure says otherwise, it comes from the build of release 1.1: ``make signoff`` in a clean
+checkout of commit 35c4378, whose layouts equal the engine's run 23 and the top's run 24 (the run
 table in "Runs"), with the whole sign-off runs and ``make figures`` in it.
 
 Views
 =====
 
 ``make handoff`` copies the views of both levels into ``build/handoff/fbc_top/`` and
-``build/handoff/fbc_engine/`` and lists their checksums in ``build/handoff/SHA256SUMS``. You
-integrate ``fbc_top`` alone. The engine's views are included because the top's netlist and SPEF
-refer to ``fbc_engine``, and you need them to time or simulate the block flat.
+``build/handoff/fbc_engine/``, writes the timing reports of both modes into
+``build/handoff/timing/``, and lists every file with its origin in ``build/handoff/MANIFEST.txt``
+and with its checksum in ``build/handoff/SHA256SUMS``. You integrate ``fbc_top`` alone. The
+engine's views are included because the top's netlist and SPEF refer to ``fbc_engine``, and you
+need them to time or simulate the block flat. The two level folders hold exactly the files that
+this table names, and ``make handoff`` fails when one of them is missing or another file is there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 26 62
+   :widths: 12 30 58
 
    * - View
      - Files
      - Contents and use
    * - GDS
-     - ``fbc_top.gds``
-     - The routed top with the engine's own GDS in its four places. The 42 memories (two
-       ``fakeram_256x128`` at the top, ``fakeregfile_64x64`` and ``fakeregfile_128x64`` in the
-       engines) are the kit's placeholders, which have no layout, and stay empty cells. Each
-       port's pin shape is also drawn as metal, so a wire of yours that ends on it connects.
+     - ``fbc_top.gds``, ``fbc_engine.gds``
+     - The routed top with the engine's own GDS in its four places, and the engine alone. The 42
+       memories (two ``fakeram_256x128`` at the top, ``fakeregfile_64x64`` and
+       ``fakeregfile_128x64`` in the engines) are the kit's placeholders, which have no layout,
+       and stay empty cells. Each port's pin shape is also drawn as metal, so a wire of yours that
+       ends on it connects.
+   * - DEF
+     - ``fbc_top.def``, ``fbc_engine.def``
+     - The routed layout of each level for other tools. Sign-off reads the DEF.
+   * - Database
+     - ``fbc_top.odb``, ``fbc_engine.odb``
+     - The same layouts in the layout tool's own database, which opens only in the tool that
+       "Tools" (``tools/``) names.
    * - Abstract LEF
-     - ``fbc_top.lef``
-     - ``CLASS BLOCK`` with the outline, the 618 signal pins, ``VDD`` and ``VSS`` as the shapes
-       of the grid on M1 to M9, and an obstruction over the whole outline on M1 to M9.
-   * - Liberty
-     - ``fbc_top_slow.lib``, ``fbc_top_typical.lib``, ``fbc_top_fast.lib``
-     - Timing models of the routed block in functional mode at SS (0.63 V, 100 C), TT (0.70 V,
+     - ``fbc_top.lef``, ``fbc_engine.lef``
+     - ``CLASS BLOCK`` with the outline, the signal pins (618 at the top and 461 in the engine),
+       ``VDD`` and ``VSS`` as the shapes of the grid, and an obstruction over the whole outline on
+       the metal layers of the level (M1 to M9 at the top, M1 to M6 in the engine). The engine's
+       is the view that the top's layout placed.
+   * - Liberty, functional mode
+     - ``fbc_top_slow.lib``, ``fbc_top_typical.lib``, ``fbc_top_fast.lib``,
+       ``fbc_engine_slow.lib``, ``fbc_engine_typical.lib``, ``fbc_engine_fast.lib``
+     - Timing models of the routed levels in functional mode at SS (0.63 V, 100 C), TT (0.70 V,
        25 C) and FF (0.77 V, 0 C). They were written without drivers on the inputs, so your timer
        applies your own. Paths through the memories rest on the kit's typical-only memory views
        with a 10 % derate each way, so they are estimates.
+   * - Liberty, shift mode
+     - ``fbc_top_shift_slow.lib``, ``fbc_top_shift_fast.lib``, ``fbc_engine_shift_slow.lib``,
+       ``fbc_engine_shift_fast.lib``
+     - Timing models of the routed levels in shift mode at SS and FF, with ``scan_en`` held at 1
+       and both clocks at 100 MHz. Every ``scan_in`` bit has setup and hold arcs to the clock of
+       its chain, and every ``scan_out`` bit rising-edge arcs from it (``hclk`` for bit 2 of the
+       top, ``clk`` for the rest). The top's functional ports keep what the shift constraints
+       give them, a setup arc at an input and no hold arc. There is no TT view of shift mode.
    * - Netlist
      - ``fbc_top.v``, ``fbc_engine.v``
      - Routed netlists. ``fbc_top.v`` is one flat module that instantiates ``u_engine0`` to
        ``u_engine3`` of ``fbc_engine`` and the two staging memories. Simulation needs the kit's
        cell models and the memory models in ``macros/``.
    * - SPEF
-     - ``fbc_top.spef``, ``fbc_engine.spef``
-     - One extraction a level, which serves every corner because the kit has one set of RC
-       rules. Read the engine's once for each instance, with ``-path u_engine0`` and so on.
+     - ``fbc_top_slow.spef``, ``fbc_top_typical.spef``, ``fbc_top_fast.spef``,
+       ``fbc_engine_slow.spef``, ``fbc_engine_typical.spef``, ``fbc_engine_fast.spef``
+     - Sign-off's extraction of each level, the one that its timing passed on. The kit has one
+       set of RC rules, so the three files of a level are alike, and each is named for its
+       corner. Read the engine's once for each instance, with ``-path u_engine0`` and so on.
    * - SDC
-     - ``fbc_top_func.sdc``, ``fbc_top_shift.sdc``
-     - ``constraints/fbc_top.sdc`` in each mode as the timer holds it on the routed block, with
-       propagated clocks and every port budget tied to one register clock pin near the mean
+     - ``fbc_top_func.sdc``, ``fbc_top_shift.sdc``, ``fbc_engine_func.sdc``,
+       ``fbc_engine_shift.sdc``
+     - The constraints of each level in each mode as the timer holds them on the routed level,
+       with propagated clocks and every port budget tied to one register clock pin near the mean
        clock arrival (``-reference_pin``).
+   * - Scan chains
+     - ``fbc_top_chains.txt``, ``fbc_engine_chains.txt``
+     - Every chain of each level as it stands in the routed layout, from ``scan_in`` to
+       ``scan_out`` (see `Scan chain lists`_).
    * - Bump map
      - ``fbc_top.bumps.csv``
      - The supply bumps and their feed points on M9 (see `Power`_).
-   * - Database
-     - not in the hand-off
-     - ``build/fbc_top/final/fbc_top.odb`` is the layout tool's own database and opens only in
-       the tool that "Tools" (``tools/``) names. The DEF beside it, ``fbc_top.def``, holds the
-       same layout for other tools, and sign-off reads the DEF.
 
 To time the block in the chip, you read its Liberty view at each corner with the budgets below.
-To see the paths inside, you read both netlists with their SPEF and link ``fbc_top`` flat, as the
-record "Flat timing of the top and its engines" does. Shift mode has no Liberty view, so you time
-it flat with ``fbc_top_shift.sdc``.
+For scan shift you read the shift views at SS and FF with the scan budgets of `Main reset and
+scan`_. Each view was written in a session of its own corner, so the FF views hold the fast delays
+and show hold as it is. To see the paths inside, you read both netlists with their SPEF and link
+``fbc_top`` flat, as the record "Flat timing of the top and its engines" does.
+
+The Liberty views hold the block's 5 % on-chip variation in their setup and hold arcs but not in
+their clock-to-output arcs, so you apply your cell derates to the block, as the top's own
+constraints do to the engine. The record "Timing views of shift mode" shows this at the scan
+ports, where the functional and shift views hold the same arcs. The views are timed on the final
+stage's extraction, which is made as sign-off's is and equals the handed-off SPEF. In that record
+the views of release 1.0 still came from the layout tool's own extraction: at the scan ports they
+agreed with flat timing on that extraction within 3.2 ps, and differed from flat timing on
+sign-off's SPEF by up to 13.1 ps, with hold up to 9.2 ps optimistic.
 
 The whole sign-off runs of the release build ran the DRC deck on 150 of the top's 750 windows and on
 36 of the engine's 169, and did not judge the markers of the rules that the kit's stock blocks also
@@ -92,7 +126,7 @@ north edge, and everything else leaves on the south edge. Pins on M5 are 0.024 u
 to M7, and M8 and M9 carry power only. The abstract obstructs M1 to M9 over the whole outline, so
 no chip wire may cross the block.
 
-Pins of run 18, with positions as the x of the pin centre:
+Pins of run 24, with positions as the x of the pin centre (the same as in run 18):
 
 .. list-table::
    :header-rows: 1
@@ -205,19 +239,19 @@ release build:
      - FF, min to max (mean)
    * - ``clk``
      - top registers
-     - 398.4 to 420.1 ps (402.8 ps)
-     - 240.5 to 259.3 ps (246.0 ps)
+     - 385.9 to 413.3 ps (394.1 ps)
+     - 221.3 to 245.2 ps (231.4 ps)
    * - ``clk``
      - engine registers
-     - 376.1 to 399.2 ps
-     - 221.6 to 248.1 ps
+     - 373.9 to 403.6 ps
+     - 220.1 to 248.3 ps
    * - ``hclk``
      - registers
-     - 108.5 to 113.8 ps (110.5 ps)
-     - 62.5 to 66.9 ps (64.9 ps)
+     - 93.8 to 96.0 ps (94.9 ps)
+     - 54.0 to 57.3 ps (55.9 ps)
 
 The port registers must stay within 30 ps of the mean (ASAP7's sign-off bar). In the same build
-the top's ``clk`` port registers lie at 398.4 to 416.3 ps at SS, with a mean of 401.9 ps.
+the top's ``clk`` port registers lie at 385.9 to 408.0 ps at SS, with a mean of 392.1 ps.
 
 Resets
 ======
@@ -323,8 +357,9 @@ The interconnect's slave port runs on ``clk``.
      - 5 fF load
      - capture within 550 ps
 
-The top's worst setup path starts at ``axi_awready`` (+101.5 ps at the top's sign-off of the
-release build), so the AXI inputs have the least margin of any port.
+The top's worst port path starts at ``axi_awready`` (+99.7 ps at the top's sign-off of the
+release build), so the AXI inputs have the least margin of any port. The top's worst setup path
+of all lies inside the write master, from ``aw_tile`` to ``aw_low`` (+75.9 ps).
 
 AHB-Lite slave
 --------------
@@ -481,11 +516,10 @@ and ``scan_out`` bit:
      - ``clk``
      - 2,375 each
 
-That is 40,129 scan flops in 19 chains, from the chain files of runs 17 and 18. Each stage drives
+That is 40,129 scan flops in 19 chains, from the chain lists of runs 23 and 24. Each stage drives
 the next from QN, so a chain of n flops returns its input inverted n times, and the chains of 141
-and 2,375 flops invert. A full load takes 2,375 shift cycles, 23.75 us at 100 MHz. The chain order
-is in ``build/fbc_top/place/scan_chains.csv`` and ``build/fbc_engine/place/scan_chains.csv``,
-which the layout's stitching step writes. These files are not in the hand-off.
+and 2,375 flops invert. A full load takes 2,375 shift cycles, 23.75 us at 100 MHz. The order of
+every chain is in the hand-off's chain lists (see `Scan chain lists`_).
 
 The block has two modes, and its constraints cover both:
 
@@ -499,6 +533,151 @@ speed or not, you time them and the switching of ``scan_en`` yourself. Every cha
 netlists shifts correctly in a zero-delay simulation that held both resets low and ran ``hclk`` a
 quarter period behind ``clk`` (record "Scan shift and unknown outputs"), and the sign-off timing
 of shift mode passed at both levels. Equivalence with the RTL was proved with ``scan_en`` at 0.
+The shift views (see `Views`_) time the scan ports in shift mode.
+
+Scan chain lists
+================
+
+The hand-off lists the scan chains of each level as they stand in the routed layout, in
+``fbc_top_chains.txt`` and ``fbc_engine_chains.txt``. ``make scan-chains`` writes them from the
+final database of each level: it starts at every ``scan_in`` bit and follows the net from pin to
+pin through each flop's ``SI`` pin and ``QN`` output to a ``scan_out`` bit, and notes every buffer
+and inverter that it passes. The top's list is complete. Each chain through an engine lists the
+engine's flops under the engine's instance name, in the order of the engine's own list, so you
+need only ``fbc_top_chains.txt`` to integrate the block. Nothing in either file is taken from the
+stitching step's settings.
+
+The lists are not SCANDEF. The chains were stitched by the flow's own script and not by the
+layout tool's scan commands, so the tool's database holds no scan chain records and its DEF
+holds no ``SCANCHAINS`` section. The lists also carry what SCANDEF has no field for, the clock gate
+of each flop and the inversion at each stage.
+
+The chains of the release layouts (runs 23 and 24) are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 14 16 30
+
+   * - Chains (``scan_in`` and ``scan_out`` bit)
+     - Clock
+     - Edge
+     - Flops each
+     - Output
+     - Flops
+   * - 0, 1
+     - ``clk``
+     - rising
+     - 994
+     - true
+     - the top's own
+   * - 2
+     - ``hclk``
+     - rising
+     - 141
+     - inverted
+     - the top's own
+   * - 3 + 4e + k (3 to 18)
+     - ``clk``
+     - rising
+     - 2,375
+     - inverted
+     - chain k of ``u_engine``\ e
+
+Every chain runs from ``scan_in[i]`` to ``scan_out[i]`` of the same bit, and ``scan_en`` at 1
+selects shift for every flop. The lists hold no lockup latch and no inverter between stages,
+only buffers, most of them hold cells of the shift paths.
+
+Format
+------
+
+Each line is one record of words separated by spaces, and a line that starts with ``#`` is a
+comment. A file starts with ``design``, ``scan_enable`` and ``chains``, and then lists each chain
+as a ``chain`` line, its ``group`` lines, its path in order from ``scan_in`` and an ``end`` line:
+
+.. code-block:: text
+
+   design fbc_engine
+   scan_enable scan_en high
+   chains 4
+   chain chain0 scan_in scan_in[0] scan_out scan_out[0] clock clk edge rising length 2375 gates 30 output 1
+   group u_coef_write.clockgate$_25 0 28 29
+   ...
+   buffer hold3167 HB2xp67_ASAP7_75t_L
+   buffer input2901 BUFx2_ASAP7_75t_L
+   flop 0 u_coef_write.write_data\[206\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L 0
+   flop 1 u_coef_write.write_data\[204\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L 1
+   ...
+   end chain0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 52
+
+   * - Record
+     - Words after the first
+     - Meaning
+   * - ``design``
+     - level
+     - ``fbc_top`` or ``fbc_engine``
+   * - ``scan_enable``
+     - port, ``high`` or ``low``
+     - the port and level that select shift at every flop of the level
+   * - ``chains``
+     - count
+     - number of chains in the file
+   * - ``chain``
+     - name, then the pairs ``scan_in`` port, ``scan_out`` port, ``clock`` port, ``edge``
+       ``rising`` or ``falling``, ``length`` flops, ``gates`` count, ``output`` 0 or 1
+     - one chain. ``clock`` is the port that clocks its flops and ``edge`` the edge of that port
+       on which they shift. ``gates`` counts the clock gates that its flops hang below.
+       ``output`` is 1 when the path from ``scan_in`` to ``scan_out`` inverts
+   * - ``group``
+     - clock gate, first position, last position, flops
+     - a run of consecutive flops below one clock gate, named by its instance, or by the clock
+       port for flops that no gate drives
+   * - ``flop``
+     - position, instance, cell, inversion
+     - one stage. Position 0 is next to ``scan_in``. Inversion is 1 when the path from
+       ``scan_in`` to the flop's ``SI`` pin inverts
+   * - ``buffer``, ``inverter``
+     - instance, cell
+     - a cell on the path between the stages around it
+   * - ``latch``
+     - instance, cell
+     - a lockup latch on the path. None stands in the release layouts
+   * - ``pin``
+     - instance/pin
+     - an engine's ``scan_in`` or ``scan_out`` pin that the top's chain passes
+   * - ``end``
+     - name
+     - end of the chain
+
+Instance names are spelled as in the DEF, with ``/`` between an engine instance and the name
+inside it and a backslash before each bracket that is part of a name. In the Verilog netlists
+the same instance is an escaped identifier without those backslashes, so
+``u_engine0/u_coef_write.write_data\[206\]$_DFFE_PP_`` is
+``\u_coef_write.write_data[206]$_DFFE_PP_`` inside ``u_engine0``.
+
+Loading and unloading
+---------------------
+
+Every stage is an ``SDFH`` flop, which stores the value at its ``SI`` pin on the shift edge and
+drives the next stage from ``QN``. To load value v into the flop at position p of a chain of
+length L, you apply v XOR its inversion at ``scan_in`` before the shift edge numbered L - 1 - p,
+counting the L shift edges of a load from 0. After a capture, the value s of that flop reaches
+``scan_out`` after L - 1 - p shift edges, as s XOR its inversion XOR the chain's ``output``.
+
+Check against the netlists
+--------------------------
+
+``make scan-shift-engine`` and ``make scan-shift-top`` shift every chain of the routed netlists
+through the list of its level. Each run first requires that every scan flop of the netlists
+stands in the list exactly once. It then shifts a random stream through all chains and reads
+the ``QN`` of every listed flop at 32 shift edges, where each flop must show the bit that entered
+``scan_in`` as many edges before as its position, inverted as listed. ``scan_out`` must follow
+``scan_in`` by the chain's length with the listed ``output`` inversion. The simulation has no
+delays, so it checks the order and polarity of the chains and not their timing, which the
+sign-off timing of shift mode covers.
 
 Power
 =====
@@ -636,30 +815,32 @@ the drop in your bumps, package and chip grid is not part of it.
      - Run
    * - ``fbc_engine``
      - 32.9 mW
-     - 0.307 %
+     - 0.305 %
      - 0.6 %
-     - sign-off of run 17
+     - sign-off of run 23
    * - ``fbc_top`` with its four engines
-     - 145.8 mW
-     - 1.462 % (VDD)
+     - 145.6 mW
+     - 1.460 % (VDD)
      - 1.8 %
-     - sign-off of run 18
+     - sign-off of run 24
 
 The two drops add to 1.77 % against the 2.4 % that the specification allows at the measured peak
-(3 % at 1.25 times peak power). Two blocks draw about 292 mW at peak.
+(3 % at 1.25 times peak power). Two blocks draw about 291 mW at peak.
 
 Open items and deviations
 =========================
 
 These are open:
 
-* The cell count is 161,687 routed cells (four engines of 37,437 and a top of 11,939, runs 17
-  and 18) against the planned 108,000, with ``NUM_STEPS`` already at its least value of 3. The
+* The cell count is 157,277 routed cells (four engines of 36,599 and a top of 10,881, runs 23
+  and 24) against the planned 108,000, with ``NUM_STEPS`` already at its least value of 3. The
   two-lane wavelet, the 16-word output FIFO, the coefficient writer and the buffers on the top's
-  long wires are over the first plan ("Florissant-FBC specification", section "Size").
-* Hold repair leaves 2,142 cells in each engine and 1,946 at the top, above the aim of about
-  1,500 and 1,000. They sit on the memories' inputs, which hold for 50 ps at every corner, and on
-  the resolve stream's inputs, whose minimum input delay is 0.
+  long wires are over the first plan ("Florissant-FBC specification", section "Size"). Hold
+  repair leaves 1,303 cells in each engine and 931 at the top, within the aim of about 1,500 and
+  1,000.
+* Hold at FF is met with little to spare: the block's worst hold slack is +5.1 ps and the
+  engine's +5.0 ps, against the 5 ps that the release keeps, because the ECO stage repairs to
+  that margin on sign-off's own extraction and no further.
 * Some mutants survive the testbench, each for a stated reason. They are listed in "Runs",
   record "Gate-level runs of the top".
 

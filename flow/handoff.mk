@@ -1,10 +1,13 @@
 # Hand-off of both levels
 
 # Hand-off views of each level
-# Each level gets its final database and DEF, GDS, abstract LEF, Liberty at three corners,
-# netlist, SPEF at three corners and the constraints of both modes as the timer reads them. The
-# hand-off folder also holds the timing reports, a manifest and a list of checksums.
+# Each level gets its final database and DEF, GDS, abstract LEF, Liberty of functional mode at
+# three corners and of shift mode at SS and FF, netlist, SPEF at three corners, the constraints of
+# both modes as the timer reads them and its scan chain list. The hand-off folder also holds the
+# timing reports, a manifest and a list of checksums. The manifest fails when the level folders
+# differ from the files that the integration guide's Views table names.
 HANDOFF := $(LAYOUT_BUILD)/handoff
+HANDOFF_GUIDE := doc/integration.rst
 
 define handoff_rules
 $(LAYOUT_BUILD)/$(1)/handoff/$(1)_$(2).sdc: $(LAYOUT_BUILD)/$(1)/final/$(1).odb $(LAYOUT_BUILD)/$(1)/final/$(1).spef \
@@ -16,11 +19,10 @@ $(foreach level,fbc_engine fbc_top,$(foreach mode,func shift,$(eval $(call hando
 
 # Parasitics for the hand-off
 # These are sign-off's own extraction, the one that its timing passed on. Sign-off extracts with
-# the kit's single rules file and its own via resistances, so its SS, TT and FF files are alike,
-# and each is handed off under its corner's name. The final stage's extraction, which the
-# abstracts are timed on, lacks those via resistances. Sign-off's files are taken only when its
-# last run read the final DEF that the build holds now and passed, and the hand-off fails
-# otherwise.
+# the kit's single rules file and via resistances, so its SS, TT and FF files are alike, and each
+# is handed off under its corner's name. The final stage extracts the same way for the abstracts.
+# Sign-off's files are taken only when its last run read the final DEF that the build holds now
+# and passed, and the hand-off fails otherwise.
 HANDOFF_CORNERS := slow:SS typical:TT fast:FF
 
 define handoff_spef_rules
@@ -37,16 +39,20 @@ $(foreach level,fbc_engine fbc_top,$(foreach pair,$(HANDOFF_CORNERS), \
 
 HANDOFF_fbc_engine := $(addprefix $(LAYOUT_BUILD)/fbc_engine/final/fbc_engine.,odb def gds v) \
   $(ENGINE_ABSTRACT)/fbc_engine.lef $(foreach corner,slow typical fast,$(ENGINE_ABSTRACT)/fbc_engine_$(corner).lib) \
+  $(foreach corner,slow fast,$(ENGINE_ABSTRACT)/fbc_engine_shift_$(corner).lib) \
   $(foreach mode,func shift,$(LAYOUT_BUILD)/fbc_engine/handoff/fbc_engine_$(mode).sdc) \
-  $(foreach corner,slow typical fast,$(LAYOUT_BUILD)/fbc_engine/handoff/fbc_engine_$(corner).spef)
+  $(foreach corner,slow typical fast,$(LAYOUT_BUILD)/fbc_engine/handoff/fbc_engine_$(corner).spef) \
+  $(LAYOUT_BUILD)/fbc_engine/handoff/fbc_engine_chains.txt
 HANDOFF_fbc_top := $(addprefix $(LAYOUT_BUILD)/fbc_top/final/fbc_top.,odb def gds v) \
   $(TOP_ABSTRACT)/fbc_top.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/fbc_top_$(corner).lib) \
+  $(foreach corner,slow fast,$(TOP_ABSTRACT)/fbc_top_shift_$(corner).lib) \
   $(foreach mode,func shift,$(LAYOUT_BUILD)/fbc_top/handoff/fbc_top_$(mode).sdc) \
-  $(foreach corner,slow typical fast,$(LAYOUT_BUILD)/fbc_top/handoff/fbc_top_$(corner).spef)
+  $(foreach corner,slow typical fast,$(LAYOUT_BUILD)/fbc_top/handoff/fbc_top_$(corner).spef) \
+  $(LAYOUT_BUILD)/fbc_top/handoff/fbc_top_chains.txt
 
 # Layout runs that the manifest names, for example "run 12 from commit 74a846c"
-LAYOUT_RUN_fbc_engine ?= run 17
-LAYOUT_RUN_fbc_top ?= run 18
+LAYOUT_RUN_fbc_engine ?= run 23
+LAYOUT_RUN_fbc_top ?= run 24
 
 # Copy the views, build the timing reports, then list and sum every file
 handoff: $(HANDOFF_fbc_engine) $(HANDOFF_fbc_top)
@@ -57,7 +63,7 @@ handoff: $(HANDOFF_fbc_engine) $(HANDOFF_fbc_top)
 	cp flow/fbc_top.bumps.csv $(HANDOFF)/fbc_top/
 	@status=0; \
 	$(MAKE) --no-print-directory timing-reports || status=1; \
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(LAYOUT_BUILD) \
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(LAYOUT_BUILD) --guide $(HANDOFF_GUIDE) \
 	  --run fbc_engine="$(LAYOUT_RUN_fbc_engine)" --run fbc_top="$(LAYOUT_RUN_fbc_top)" || status=1; \
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS || status=1; \
 	echo "hand-off views in $(HANDOFF): $$(wc -l < SHA256SUMS) files, see MANIFEST.txt"; exit $$status
@@ -98,6 +104,29 @@ $(TIMING_KIT)/libraries.txt: $(wildcard $(NLDM)/asap7sc7p5t_SEQ_*.lib)
 	done 2> $(TIMING_KIT)/removed.txt
 	@cat $(TIMING_KIT)/removed.txt
 	@ls $(TIMING_KIT)/platforms/asap7/lib/NLDM > $@
+
+# Timing views of shift mode at SS and FF
+# One session a corner, on the final layout and its extraction as in the functional views, with
+# the sequential libraries above so that no held clock gate stops a clock. The top's views read
+# the engine's. A script of their own keeps the functional views, which the top's layout reads,
+# up to date when the shift views change.
+SHIFT_VIEW_CORNERS := slow fast
+
+define shift_view_rules
+$(2)/$(1)_shift_$(3).lib: $(LAYOUT_BUILD)/$(1)/final/$(1).odb $(LAYOUT_BUILD)/$(1)/final/$(1).spef $$($(1)_SDC) \
+  flow/shift_views.tcl $(TIMING_KIT)/libraries.txt $(4)
+	$$(call run_layout,$(1),shift_views,shift_view_$(3),FLOW_CORNER=$(3) FLOW_TIMING_KIT=$(abspath $(TIMING_KIT)))
+endef
+
+$(foreach corner,$(SHIFT_VIEW_CORNERS), \
+  $(eval $(call shift_view_rules,fbc_engine,$(ENGINE_ABSTRACT),$(corner),)) \
+  $(eval $(call shift_view_rules,fbc_top,$(TOP_ABSTRACT),$(corner), \
+    $(ENGINE_ABSTRACT)/fbc_engine_$(corner).lib $(ENGINE_ABSTRACT)/fbc_engine_shift_$(corner).lib)))
+
+shift-views: $(foreach corner,$(SHIFT_VIEW_CORNERS),$(ENGINE_ABSTRACT)/fbc_engine_shift_$(corner).lib \
+  $(TOP_ABSTRACT)/fbc_top_shift_$(corner).lib)
+
+.PHONY: shift-views
 
 # One session of a scope, mode and corner
 # verdict.txt stands only when the session made every report and found no negative slack.

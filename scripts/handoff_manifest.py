@@ -9,7 +9,9 @@ import sys
 from pathlib import Path
 
 # Name, for every file in the hand-off folder, the file it was copied from, the step that made it
-# and that step's log. A file that no rule below explains stops the manifest.
+# and that step's log. A file that no rule below explains stops the manifest, and so does a
+# difference between the level folders and the files that the integration guide's Views table
+# names.
 
 LEVELS = ("fbc_engine", "fbc_top")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
@@ -39,6 +41,11 @@ def origin(name, level, build):
     match = re.fullmatch(rf"{level}_(slow|typical|fast)\.lib", name)
     if match:
         return abstract / name, f"abstract, {match[1]} session", logs / f"abstract_{match[1]}.log"
+    match = re.fullmatch(rf"{level}_shift_(slow|fast)\.lib", name)
+    if match:
+        return abstract / name, f"shift mode view, {match[1]} session", logs / f"shift_view_{match[1]}.log"
+    if name == f"{level}_chains.txt":
+        return build / level / "handoff" / name, "scan chain trace of the final database", logs / "scan_chains.log"
     match = re.fullmatch(rf"{level}_(func|shift)\.sdc", name)
     if match:
         return build / level / "handoff" / name, f"hand-off constraints, {match[1]} mode", logs / f"handoff_{match[1]}.log"
@@ -52,9 +59,100 @@ def origin(name, level, build):
     return None
 
 
+def section_lines(lines, title):
+    """Lines of the section of a reStructuredText file that has the given title"""
+    heads = [index for index in range(len(lines) - 1)
+             if lines[index].strip() and re.fullmatch(r"(=+|-+|~+)", lines[index + 1].strip())
+             and len(lines[index + 1].strip()) >= len(lines[index].strip())]
+    for number, index in enumerate(heads):
+        if lines[index].strip() == title:
+            level = lines[index + 1].strip()[0]
+            end = len(lines)
+            for later in heads[number + 1:]:
+                if lines[later + 1].strip()[0] == level:
+                    end = later
+                    break
+            return lines[index + 2:end]
+    return None
+
+
+def list_table(lines):
+    """Rows of the first list-table in some lines, each a list of cells, each cell one string"""
+    start = next((index for index, line in enumerate(lines) if line.strip().startswith(".. list-table::")), None)
+    if start is None:
+        return None
+    rows = []
+    row_indent = None
+    for line in lines[start + 1:]:
+        if not line.strip():
+            continue
+        indent = len(line) - len(line.lstrip())
+        if indent == 0:
+            break
+        row = re.match(r"(\s*)\* - ?(.*)", line)
+        if row and (row_indent is None or indent == row_indent):
+            row_indent = indent
+            rows.append([row[2]])
+        elif row_indent is None:
+            continue
+        elif indent < row_indent:
+            break
+        elif indent == row_indent + 2 and re.match(r"- ?", line.lstrip()):
+            rows[-1].append(line.strip()[1:].strip())
+        elif indent > row_indent + 2:
+            rows[-1][-1] += " " + line.strip()
+        else:
+            raise ValueError(f"unparsed table line: {line.strip()}")
+    return rows
+
+
+def guide_views(path):
+    """(level, file) pairs that the Files column of the guide's Views table names, and the problems
+    that kept a cell from being read"""
+    if not path.is_file():
+        return [], [f"cannot read the guide {path}"]
+    lines = path.read_text().splitlines()
+    section = section_lines(lines, "Views")
+    if section is None:
+        return [], [f"{path} has no section Views"]
+    try:
+        rows = list_table(section)
+    except ValueError as error:
+        return [], [f"{path}, section Views: {error}"]
+    if not rows:
+        return [], [f"{path}, section Views: no list-table"]
+    header = rows[0]
+    if "Files" not in header:
+        return [], [f"{path}, Views table: no Files column in the header {header}"]
+    column = header.index("Files")
+    found = []
+    problems = []
+    for row in rows[1:]:
+        if len(row) != len(header):
+            problems.append(f"{path}, Views table: row {row[0]!r} has {len(row)} cells, the header {len(header)}")
+            continue
+        cell = row[column]
+        names = re.findall(r"``([^`]+)``", cell)
+        rest = re.sub(r"``[^`]+``", " ", cell)
+        rest = re.sub(r"[,\s]+|\band\b", "", rest)
+        if rest or not names:
+            problems.append(f"{path}, Views table: cannot read the files of row {row[0]!r}: {cell!r}")
+            continue
+        for name in names:
+            level = next((level for level in LEVELS if re.fullmatch(rf"{level}([._][\w.]*)?\.\w+", name)), None)
+            if level is None:
+                problems.append(f"{path}, Views table: {name!r} in row {row[0]!r} is not a file of either level")
+                continue
+            found.append((level, name))
+    if not found:
+        problems.append(f"{path}, Views table: no file names")
+    return found, problems
+
+
 parser = argparse.ArgumentParser(description="manifest of the hand-off folder")
 parser.add_argument("--handoff", required=True, type=Path)
 parser.add_argument("--build", default="build", type=Path)
+parser.add_argument("--guide", required=True, type=Path, help="integration guide whose Views table names the files")
 parser.add_argument("--run", action="append", default=[], help="LEVEL=layout run, as the run records name it")
 args = parser.parse_args()
 
@@ -102,6 +200,19 @@ for level in LEVELS:
         made = f", record {log} of {stamp(log)}" if log else ""
         lines.append(f"  {name:28} {step}: {source} of {stamp(source)}{made}")
     lines.append("")
+
+# Hold the level folders to the guide's Views table
+listed, problems = guide_views(args.guide)
+missing = [f"{level}/{name}" for level, name in listed if not (args.handoff / level / name).is_file()]
+unlisted = [f"{level}/{path.name}" for level in LEVELS if (args.handoff / level).is_dir()
+            for path in sorted((args.handoff / level).iterdir()) if (level, path.name) not in listed]
+problems += [f"{name}, which {args.guide} lists, is not in the hand-off" for name in missing]
+problems += [f"{name} is not in the Views table of {args.guide}" for name in unlisted]
+for problem in problems:
+    print(f"hand-off manifest: {problem}", file=sys.stderr)
+    failed = True
+lines += [f"The Views table of {args.guide} names {len(listed)} files: {len(listed) - len(missing)} are in the level",
+          f"folders, {len(missing)} missing, and {len(unlisted)} files there are not named.", ""]
 
 # List the timing reports by session
 timing = args.handoff / "timing"
