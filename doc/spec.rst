@@ -655,7 +655,8 @@ that figure by unit before any RTL existed. The table below replaces it with the
 synthesis and layout give at ``NUM_STEPS`` = 3, its least value, so that the plan matches the
 design that is built. Placed cells exclude fill, decap and taps, as the sign-off placement check
 counts them. The synthesized figures come from the netlists of commit 4cbdadb, which later
-commits leave unchanged, and the placed figures from layout runs 17 and 18 of the run records.
+commits leave unchanged, and the placed figures from layout runs 23 and 24 of the run records,
+the layouts of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -695,27 +696,28 @@ commits leave unchanged, and the placed figures from layout runs 17 and 18 of th
    * - Clock tree, port and repair buffers
      - \-
      - \-
-     - 2,950
+     - 2,951
      - added by layout
    * - Hold cells
      - \-
      - \-
-     - 2,142
-     - memory inputs (50 ps hold at every corner) and shift links between clock gates
+     - 1,303
+     - the memories' inputs with their 50 ps hold at every corner (653) and register data from
+       logic (546)
    * - **Engine**
      - **24,000**
      - **31,648**
-     - **37,437**
+     - **36,599**
      -
    * - AXI write master
      - 2,500
      - 1,851
-     - 1,819
+     - 1,813
      -
    * - Staging writer and memory control
      - 3,500
      - 1,498
-     - 1,479
+     - 1,478
      -
    * - Dispatcher and broadcast
      - 2,500
@@ -725,30 +727,34 @@ commits leave unchanged, and the placed figures from layout runs 17 and 18 of th
    * - AHB-Lite registers, crossings, configuration copy and top control
      - 3,500
      - 1,473
-     - 1,562
+     - 1,570
      -
    * - Clock tree, port and repair buffers
      - \-
      - \-
-     - 4,741
+     - 4,697
      - buffers on the long wires between the spine and the engines' pins
    * - Hold cells
      - \-
      - \-
-     - 1,946
-     - the resolve stream's inputs, whose minimum input delay is 0, and the engines' outputs
+     - 931
+     - register data from logic (548), the staging memories' inputs (216) and logic (157)
    * - **Top**
      - **12,000**
      - **5,214**
-     - **11,939**
+     - **10,881**
      -
    * - **Four engines and the top**
      - **108,000**
      - **131,806**
-     - **161,687**
+     - **157,277**
      -
 
-The placed total misses the requirement's 108,000 by 50 %. Neither the function nor the layout
+Hold is repaired with a 2 ps margin after the clock tree, and an ECO stage on the extracted
+wires pads only the endpoints that still miss. Logic that timing repair rebuilds at the top (58
+cells) loses its unit's name and is counted with the top control.
+
+The placed total misses the requirement's 108,000 by 46 %. Neither the function nor the layout
 is padded or cut to reach it. The overrun lies in units that the first plan sized too small for
 the throughput, not in the quantizer, which is already at its least size. The design has 42
 memories.

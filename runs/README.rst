@@ -30,6 +30,13 @@ Run Level      Commit     Stage     WNS (ps) TNS     Hold   Overflow DRC   Cells
 16  fbc_engine 82920e6 w  clock     +35.8    0       +5.7   \-       \-    36,675     14,024
 17  fbc_engine d59d8b3    final     +30.5    0       +8.3   0        0     37,437     14,024
 18  fbc_top    d59d8b3    final     +93.2    0       +9.2   0        0     11,939     71,308
+19  fbc_engine d271497 w  final     +39.5    0       +8.0   0        0     37,411     14,024
+20  fbc_engine d271497 w  final     +39.0    0       +5.9   0        0     37,151     14,024
+21  fbc_engine d271497 w  final     +41.1    0       +8.6   0        0     37,530     14,024
+22  fbc_engine d271497 w  final     +40.7    0       +7.8   0        0     37,367     14,024
+23  fbc_engine fe74abb    final     +37.5    0       +5.1   0        0     36,599     14,024
+24  fbc_top    fe74abb    final     +75.9    0       +5.0   0        0     10,881     71,308
+25  fbc_engine fe74abb s  final     +41.1    0       +5.1   0        0     36,131     14,024
 === ========== ========== ========= ======== ======= ====== ======== ===== ========== ===========
 
 Cells are placed cells without fill, decap and taps, as the sign-off placement check counts them.
@@ -38,6 +45,12 @@ Runs 1 and 2 used ``NUM_STEPS`` = 4, the later runs 3. Runs 6 and 7 are the CI r
 netlist was unchanged by them, and the top's grew by 259 placed cells. Runs 13 to 16 were built from
 the working tree on commit 82920e6 (``w``) and stopped at the stage given. Their timing and cells
 are those of the clock tree stage, and their DRC the router's markers where the route ran.
+
+From run 19 on, the routed stages extract as sign-off does, and timing after routing is the
+flow's own on that extraction. Runs 19 to 22 were built from the working tree on commit d271497
+with the settings that the record "ECO stage and hold repair on extracted wires" gives, and run
+25 (``s``) with the settings file ``runs/eco_demo.cfg.tcl``. Runs 23 and 24 are the flow of
+release 1.1.
 
 Records
 -------
@@ -54,7 +67,11 @@ Records
 * `Reset constraints and flat timing`_ (run 12 and the flat timing of runs 10 and 12)
 * `Whole build from a clean checkout`_ (``make signoff`` of commit 1c8a4ce)
 * `The kit's register file view and hold repair at its cause`_ (runs 13 to 18)
-* `Release build`_ (``make signoff`` of the release commit)
+* `Release build`_ (``make signoff`` of the release 1.0 commit)
+* `Release 1.1 build`_ (``make signoff`` of the release 1.1 commit, runs 23 and 24)
+* Extraction and slack correlation: the separate record ``correlation.rst`` (runs 17 to 24)
+* ECO stage and hold repair on extracted wires: the separate record ``eco.rst`` (runs 19 to 25)
+* Timing views of shift mode: the separate record ``shift_views.rst`` (runs 17 and 18)
 
 Trial placement and the candidate count
 ---------------------------------------
@@ -548,3 +565,75 @@ Both release runs passed every check, the record check among them, which compare
 with the rows that the release build had written to ``runs/signoff.csv``. The engine's run took
 20 min and the top's 19 min, beside a CI run of commit 3939be7 on the same machine, which passed
 12 of 12 steps in 20 min.
+
+Release 1.1 build
+-----------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was run in a clean checkout with an empty build
+folder and an empty home folder, first on commit d801d78 and then on commit 35c4378, which is
+release 1.1. Both rebuilt both levels through the new ECO stage with the layouts of runs 23 and
+24 (the same DEF, byte for byte, as the runs themselves).
+
+The first run (74 min) gave SIGNOFF PASS at both levels, and every check of the project's own
+passed but one. ``make ir-maps``, which this release added to ``make signoff``, refused the new
+sign-off runs::
+
+    ir-maps: FAIL: build/signoff/fbc_engine/report.json is not the recorded run 17 of fbc_engine: its DEF is f8dc100ae261, the record's 05d559a0aec8
+
+The drop maps read only the runs that the grid record names, and the record still named runs 17
+and 18. The grid's inputs were unchanged (``make grid-check`` passed in the same run), and both
+new runs had passed sign-off's IR check, so ``make grid-record`` recorded runs 23 and 24 from that
+build, which commit 35c4378 holds, and ``make ir-maps`` then passed there.
+
+The second run, of commit 35c4378, took 74 min and gave:
+
+=================================== =============================== ===============================
+Check                               First run (d801d78)             Second run (35c4378)
+=================================== =============================== ===============================
+Engine sign-off                     SIGNOFF PASS, 28 checks         SIGNOFF PASS, 28 checks
+Top sign-off                        SIGNOFF PASS, 29 checks         SIGNOFF PASS, 29 checks
+Scan shift against the chain lists  4 and 19 chains pass            4 and 19 chains pass
+Four-state ``workload``             RTL and netlists pass           RTL and netlists pass
+Flat timing with the margins        every session passes            every session passes
+Figures                             pass                            pass
+Register file markers               0 markers, pass                 0 markers, pass
+Grid inputs                         equal the record, pass          equal the record, pass
+Drop maps (``make ir-maps``)        record names runs 17 and 18     combined VDD 2.16 %, VSS 1.82 %
+Correlation                         written                         written, the same
+Hand-off and timing reports         184 files, 12 sessions pass     184 files, 12 sessions pass
+Exit status and time                2 after 74 min                  0 after 74 min
+=================================== =============================== ===============================
+
+The layouts, the sign-off figures and ``runs/signoff.csv`` equal the first run's. The excerpts
+``signoff_fbc_engine.txt`` and ``signoff_fbc_top.txt`` are from this run, as are
+``figures.txt``, ``timing_reports.txt``, ``correlation.txt``, the routed and placed pictures,
+the drop maps, the flat timing in ``flat_timing.rst`` and the scan shift and four-state runs in
+``dft_and_x.rst``. Sign-off's margins in both modes:
+
+========= ============== ============== ============
+Scope     Setup SS (ps)  Hold FF (ps)   Power (mW)
+========= ============== ============== ============
+engine    +37.7          +5.03          32.89
+top       +75.9          +5.14          145.55
+flat      +37.7          +5.0           \-
+========= ============== ============== ============
+
+The hand-off's manifest now fails when the level folders and the integration guide's Views
+table differ. On a copy of this build's hand-off without ``fbc_top_shift_fast.lib`` it stopped
+with exit status 1::
+
+    hand-off manifest: fbc_top/fbc_top_shift_fast.lib, which doc/integration.rst lists, is not in the hand-off
+
+``signoff run --release`` then ran on each level in the same checkout, with folders of their
+own:
+
+::
+
+    SIGNOFF PASS fbc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs passed every check, the record check among them (18 and 19 figures), which
+compared each figure with the rows that the release build had written to ``runs/signoff.csv``.
+The engine's run took 22 min and the top's 19 min. A CI run of commit 35c4378 on the same
+machine, beside the engine's release run, passed 12 of 12 steps in 22 min.
+

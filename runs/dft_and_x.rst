@@ -217,8 +217,36 @@ No unknown value was seen in any run. On a bad input, a copy of the routed top n
 That bad input was made on the routed netlist of commit 5a39a29, on which the netlist run of
 ``workload`` had passed.
 
-Release build
--------------
+Release 1.1 build
+-----------------
+
+The ``make signoff`` of release 1.1 ran both checks on its routed netlists, whose layouts equal
+runs 23 and 24. The scan shift now also reads each level's chain list from the hand-off and
+compares every listed flop with its listed position and inversion at 32 edges, so the order
+that shifts is the order handed off. Every chain shifts and every flop stands where the list
+says::
+
+    SCAN PASS: 4 chains
+    scan_shift: PASS fbc_engine, 4 chains of 2375 to 2375 flops, every flop at its listed position, in 8 s
+    SCAN PASS: 19 chains
+    scan_shift: PASS fbc_top, 19 chains of 141 to 2375 flops, every flop at its listed position, in 15 s
+
+``make scan-shift-swapped`` exchanges flops 1187 and 1188 of the engine's chain 1 in a copy of
+its list, and the run fails on exactly those two::
+
+    chain 1 position 1187: u_coder.u_out_fifo.pair_data\[5\]\[7\]$_DFFE_PP_ holds the bits of position 1188 with inversion 0 (listed: position 1187, inversion 1)
+    chain 1 flops: 2 of 2375 not at their listed position
+    SCAN FAIL: 1 of 4 chains
+
+That bad input was made on the layouts of runs 17 and 18, whose chain order runs 23 and 24 keep.
+
+The four-state run of ``workload`` passed on the RTL (0.6 s) and on the routed netlists (34.3 s),
+with the cell checks bound as before and no unknown value::
+
+    x_monitor: 3042 clk edges (80 with AWVALID, 2560 with WVALID) and 1216 hclk edges (14 read data phases) checked, 0 unknown values
+
+Release 1.0 build
+-----------------
 
 The ``make signoff`` of release 1.0 (commit 3939be7, a clean checkout) ran both checks on its
 routed netlists, whose layouts equal runs 17 and 18. The chains are now stitched clock gate by

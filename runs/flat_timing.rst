@@ -50,6 +50,40 @@ negative. The annotation report lists 503 drivers without parasitics, and all of
 nothing (unread inputs, unread memory outputs and unconnected outputs), which the script checks
 net by net before it accepts them.
 
+Results of release 1.1
+----------------------
+
+The run of record is the ``make signoff`` of a clean checkout of the release 1.1 commit, whose
+layouts equal runs 23 and 24, with ``FLAT_JOBS=4`` and 4 threads each. From this release the
+sessions fail under the closure margins: setup must keep 30 ps at SS and hold 5 ps at FF, in
+both modes, and every other check must not be negative. With ``FLAT_HOLD_FLOOR=10`` a func FF
+session on the same layouts was seen to fail::
+
+    flat timing: func  FF setup    253.7 ps  hold      5.0 ps  engines    436.2 / 5.0 ps  boundary    420.9 / 24.9 ps  FAIL (622 s)
+    flat timing: FAIL: slack in func at FF under 0.0 ps of setup or 10 ps of hold
+
+The sessions read sign-off's ``final.v`` of the top (e1fe14ea6003) and the engine (4ef591d569e7)
+and its SS extraction of each (0706f9898a3a, 96bf719b1b2a). A session took 513 to 522 s, four at
+once. The port budgets counted from ``u_writer.write_data[50]`` (SS) and ``u_master.aw_tile[3]``
+(FF) on ``clk`` and from ``u_regs.cfg_base[13]`` on ``hclk``, the top's own registers nearest the
+mean. Worst slack in ps by path group and by place:
+
+=================== ============ =========== ============ =========== ============ ============
+Group               func SS      func FF     shift SS     shift FF    func SS      func FF
+                    setup        setup       setup        setup       hold         hold
+=================== ============ =========== ============ =========== ============ ============
+``asynchronous``    +346.0       +639.2      +9,346.0     +9,639.2    +344.6       +180.8
+``clk``             +37.7        +253.7      +9,037.7     +9,420.9    +17.2        +5.0
+``hclk``            +993.7       +1,192.5    +8,494.0     +8,692.5    +23.2        +6.6
+``path delay``      +105.1       +254.8      +655.1       +804.8      none         none
+Inside engines      +37.7        +436.2      +9,037.7     +9,436.2    +17.2        +5.0
+Across the boundary +209.9       +420.9      +9,209.9     +9,420.9    +52.4        +24.9
+=================== ============ =========== ============ =========== ============ ============
+
+Shift at SS and FF has hold +17.2 and +5.0 ps. Every session passed with the margins. The worst
+functional setup and hold are the engines' own, as at the engine's sign-off (+37.7 and
++5.03 ps), so the flat view shows no hold that the engine alone hides.
+
 Results of release 1.0
 ----------------------
 
