@@ -13,7 +13,7 @@ the staging memories, the write master and the registers at its south end.
 The function, the coded format, the ports and the registers are defined in "Florissant-FBC
 specification" and "Florissant-FBC interface", and this guide refers to their sections. Unless a
 figure says otherwise, it comes from the build of release 1.1: ``make signoff`` in a clean
-checkout of commit 35c4378, whose layouts equal the engine's run 23 and the top's run 24 (the run
+checkout of commit 5bbd364, whose layouts equal the engine's run 23 and the top's run 24 (the run
 table in "Runs"), with the whole sign-off runs and ``make figures`` in it.
 
 Views

@@ -3,7 +3,7 @@
 GRID_RECORD := flow/grid_digest.toml
 
 # Runs whose grid met the IR margin, as level=run:layout commit
-GRID_RUNS ?= fbc_engine=23:d801d78 fbc_top=24:d801d78
+GRID_RUNS ?= fbc_engine=23:5bbd364 fbc_top=24:5bbd364
 
 # Hold the grid's inputs to those of the recorded runs
 # GRID_COMMIT=REV checks a commit instead of the working tree.

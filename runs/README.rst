@@ -34,9 +34,9 @@ Run Level      Commit     Stage     WNS (ps) TNS     Hold   Overflow DRC   Cells
 20  fbc_engine d271497 w  final     +39.0    0       +5.9   0        0     37,151     14,024
 21  fbc_engine d271497 w  final     +41.1    0       +8.6   0        0     37,530     14,024
 22  fbc_engine d271497 w  final     +40.7    0       +7.8   0        0     37,367     14,024
-23  fbc_engine fe74abb    final     +37.5    0       +5.1   0        0     36,599     14,024
-24  fbc_top    fe74abb    final     +75.9    0       +5.0   0        0     10,881     71,308
-25  fbc_engine fe74abb s  final     +41.1    0       +5.1   0        0     36,131     14,024
+23  fbc_engine 5bbd364    final     +37.5    0       +5.1   0        0     36,599     14,024
+24  fbc_top    5bbd364    final     +75.9    0       +5.0   0        0     10,881     71,308
+25  fbc_engine 5bbd364 s  final     +41.1    0       +5.1   0        0     36,131     14,024
 === ========== ========== ========= ======== ======= ====== ======== ===== ========== ===========
 
 Cells are placed cells without fill, decap and taps, as the sign-off placement check counts them.
@@ -50,7 +50,11 @@ From run 19 on, the routed stages extract as sign-off does, and timing after rou
 flow's own on that extraction. Runs 19 to 22 were built from the working tree on commit d271497
 with the settings that the record "ECO stage and hold repair on extracted wires" gives, and run
 25 (``s``) with the settings file ``runs/eco_demo.cfg.tcl``. Runs 23 and 24 are the flow of
-release 1.1.
+release 1.1. Runs 23 to 25 were first built from commit fe74abb and the first release builds ran
+on commits d801d78 and 35c4378, none of which the history holds: their changes stand, with the
+same content, in commits cf87cee to 5bbd364. The release build of commit 5bbd364 rebuilt runs 23
+and 24 with the DEF digests that the grid record holds, and run 25 was built again on it (record
+"Release 1.1 build"), so the table names that commit.
 
 Records
 -------
@@ -569,43 +573,40 @@ with the rows that the release build had written to ``runs/signoff.csv``. The en
 Release 1.1 build
 -----------------
 
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was run in a clean checkout with an empty build
-folder and an empty home folder, first on commit d801d78 and then on commit 35c4378, which is
-release 1.1. Both rebuilt both levels through the new ECO stage with the layouts of runs 23 and
-24 (the same DEF, byte for byte, as the runs themselves).
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was run in a clean checkout of commit 5bbd364,
+which is release 1.1, with an empty build folder and an empty home folder. It rebuilt both levels
+through the ECO stage with the layouts of runs 23 and 24: ``make ir-maps``, which reads only the
+runs that the grid record names, found the same DEF digests, and ``make grid-record`` on that
+build then wrote the same record but for the commit it names. The run took 60 min and gave:
 
-The first run (74 min) gave SIGNOFF PASS at both levels, and every check of the project's own
-passed but one. ``make ir-maps``, which this release added to ``make signoff``, refused the new
-sign-off runs::
+=================================== ===================================================
+Check                               Run of commit 5bbd364
+=================================== ===================================================
+Engine sign-off                     SIGNOFF PASS, 28 checks
+Top sign-off                        SIGNOFF PASS, 29 checks
+Scan shift against the chain lists  4 and 19 chains pass
+Four-state ``workload``             RTL and netlists pass
+Flat timing with the margins        every session passes
+Figures                             pass
+Register file markers               0 markers, pass
+Grid inputs                         equal the record, pass
+Drop maps (``make ir-maps``)        combined VDD 2.16 %, VSS 1.82 %
+Correlation                         written, equal to ``correlation.txt``
+Hand-off and timing reports         184 files, 12 sessions pass
+Exit status and time                0 after 60 min
+=================================== ===================================================
 
-    ir-maps: FAIL: build/signoff/fbc_engine/report.json is not the recorded run 17 of fbc_engine: its DEF is f8dc100ae261, the record's 05d559a0aec8
+Run 25, the ECO stage's demonstration, was built again from that build's placed engine with
+``make final-engine FLOW_SETTINGS=runs/eco_demo.cfg.tcl`` in a build folder of its own (5 min).
+Its ECO report gave the figures of the run table and of the record "ECO stage and hold repair on
+extracted wires" again: from -36.7 ps of hold at FF, 2 rounds, 811 cells added, 82 resized, 1,655
+nets rerouted, 98.56 % of the wire length kept, no router marker, and +41.1 ps setup and +5.1 ps
+hold after it, with 36,131 placed cells.
 
-The drop maps read only the runs that the grid record names, and the record still named runs 17
-and 18. The grid's inputs were unchanged (``make grid-check`` passed in the same run), and both
-new runs had passed sign-off's IR check, so ``make grid-record`` recorded runs 23 and 24 from that
-build, which commit 35c4378 holds, and ``make ir-maps`` then passed there.
-
-The second run, of commit 35c4378, took 74 min and gave:
-
-=================================== =============================== ===============================
-Check                               First run (d801d78)             Second run (35c4378)
-=================================== =============================== ===============================
-Engine sign-off                     SIGNOFF PASS, 28 checks         SIGNOFF PASS, 28 checks
-Top sign-off                        SIGNOFF PASS, 29 checks         SIGNOFF PASS, 29 checks
-Scan shift against the chain lists  4 and 19 chains pass            4 and 19 chains pass
-Four-state ``workload``             RTL and netlists pass           RTL and netlists pass
-Flat timing with the margins        every session passes            every session passes
-Figures                             pass                            pass
-Register file markers               0 markers, pass                 0 markers, pass
-Grid inputs                         equal the record, pass          equal the record, pass
-Drop maps (``make ir-maps``)        record names runs 17 and 18     combined VDD 2.16 %, VSS 1.82 %
-Correlation                         written                         written, the same
-Hand-off and timing reports         184 files, 12 sessions pass     184 files, 12 sessions pass
-Exit status and time                2 after 74 min                  0 after 74 min
-=================================== =============================== ===============================
-
-The layouts, the sign-off figures and ``runs/signoff.csv`` equal the first run's. The excerpts
-``signoff_fbc_engine.txt`` and ``signoff_fbc_top.txt`` are from this run, as are
+The layouts, the sign-off figures, ``runs/signoff.csv``, ``figures.txt``, ``correlation.txt``,
+the drop maps and the timing reports equal those of the first release 1.1 builds, of commits
+d801d78 and 35c4378 (74 min each on another machine), which the history does not hold. The
+excerpts ``signoff_fbc_engine.txt`` and ``signoff_fbc_top.txt`` are from this run, as are
 ``figures.txt``, ``timing_reports.txt``, ``correlation.txt``, the routed and placed pictures,
 the drop maps, the flat timing in ``flat_timing.rst`` and the scan shift and four-state runs in
 ``dft_and_x.rst``. Sign-off's margins in both modes:
@@ -618,9 +619,9 @@ top       +75.9          +5.14          145.55
 flat      +37.7          +5.0           \-
 ========= ============== ============== ============
 
-The hand-off's manifest now fails when the level folders and the integration guide's Views
-table differ. On a copy of this build's hand-off without ``fbc_top_shift_fast.lib`` it stopped
-with exit status 1::
+The hand-off's manifest fails when the level folders and the integration guide's Views table
+differ. On a copy of the first release build's hand-off without ``fbc_top_shift_fast.lib`` it
+stopped with exit status 1::
 
     hand-off manifest: fbc_top/fbc_top_shift_fast.lib, which doc/integration.rst lists, is not in the hand-off
 
@@ -634,6 +635,4 @@ own:
 
 Both release runs passed every check, the record check among them (18 and 19 figures), which
 compared each figure with the rows that the release build had written to ``runs/signoff.csv``.
-The engine's run took 22 min and the top's 19 min. A CI run of commit 35c4378 on the same
-machine, beside the engine's release run, passed 12 of 12 steps in 22 min.
-
+The engine's run took 14 min and the top's 18 min.

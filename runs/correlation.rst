@@ -63,8 +63,8 @@ What is left
 * Four endpoints of the engine, ``u_coder.u_quantizer.level_q[188]`` to ``[191]``, read 14.1 ps
   less setup slack in the flow than in sign-off, from the same startpoint ``recip_q[14]``. The
   sequential libraries without the clock gate's condition, which sign-off reads, gave the same
-  79.1 ps in the flow, so that condition is not the cause. The cause was not found. The flow errs on
-  the safe side there, and the endpoints have over 50 ps of slack.
+  79.1 ps in the flow, so that condition is not the cause. The record "Release 1.1" below gives
+  the cause. The flow errs on the safe side there, and the endpoints have over 50 ps of slack.
 
 Estimates before routing
 ------------------------
@@ -99,7 +99,7 @@ so a repair to 5 ps in the flow holds at sign-off. The largest differences are o
 
 * the top's ``axi_wdata`` outputs read 45.5 ps less setup in the flow (sign-off 178 to 188 ps),
   a port budget counted from another reference register, as above;
-* the four quantizer endpoints of the engine read 14.1 ps less, as in run 17;
+* the four quantizer endpoints of the engine read 14.1 ps less, as in run 17 (below);
 * the engine's ``out_credit_q`` and ``out_sync_q`` and the top's ``u_regs`` enables read up to
   1.9 ps less hold, at ends with 8.7 to 9.1 ps at sign-off.
 
@@ -107,3 +107,31 @@ The estimates before routing compare as they did in run 22: at the extraction's 
 the placement estimate reads 2.9 ps high on average and the global-route estimate 1.5 ps high,
 with single ends up to 26 ps high.
 
+Quantizer endpoints
+-------------------
+
+The path to ``u_coder.u_quantizer.level_q[188]`` was reported in both timers at SS on the
+release build: in the flow's timer on the final database and extraction with the slow corner
+alone, and in OpenROAD's timer (sign-off's) on sign-off's database, libraries and SPEF with the
+same constraints. The flow read 86.40 ps and OpenROAD 100.54 ps, the figures of
+``correlation.txt``, so a session with several corners is not the cause. Clock paths, slews and
+loads agree within 0.1 ps. The whole gap comes from three ``AO332x1`` cells, each 4.4 to 4.9 ps
+slower in the flow from ``A1`` to ``Y``, falling:
+
+============================== ============ ========== ============= ==============
+Cell (``u_coder.u_quantizer``) Entered at   Same net   Flow (ps)     OpenROAD (ps)
+============================== ============ ========== ============= ==============
+``_10749_``                    ``A1``       ``C1``     59.65         54.77
+``_10751_``                    ``C1``       none       50.92         50.91
+``_10753_``                    ``A1``       ``B1``     54.28         49.83
+``_10754_``                    ``A1``       ``B1``     40.51         35.99
+============================== ============ ========== ============= ==============
+
+``report_dcalc`` on ``_10749_`` gives the same 19 arcs from ``A1`` to ``Y`` in both timers, the
+largest falling delay 52.16 ps before the 5 % derate, which is OpenROAD's 54.77 ps. In each slower
+cell the net at the path's pin also drives a second input of the same cell, so both inputs switch
+together, and ``_10751_``, entered at a pin that no other input shares, reads the same in both.
+This points to the flow's timer adding time where two inputs of one gate switch at once, beyond
+the library's single-input arcs, which sign-off's timer does not do. That reading was not
+confirmed further. The difference is pessimistic against sign-off and is left as it is. The
+sessions were run by hand and are not part of ``make``.

@@ -11,9 +11,9 @@ packer.
 
 ![Routed top level: four engine partitions around the spine, with the staging memories and the write master in the spine](runs/fbc_top_routed.png)
 
-Release 1.1 is commit 35c4378. `make signoff` in a clean checkout of it, with an empty build
-folder and an empty home folder, rebuilt both levels from the sources in 74 minutes, through
-the new ECO stage on the routed databases, and gave **SIGNOFF PASS** at both levels
+Release 1.1 is commit 5bbd364. `make signoff` in a clean checkout of it, with an empty build
+folder and an empty home folder, rebuilt both levels from the sources in 60 minutes, through
+the ECO stage on the routed databases, and gave **SIGNOFF PASS** at both levels
 (`runs/signoff_fbc_engine.txt`, `runs/signoff_fbc_top.txt`), and every check of the project's own
 passed on the routed layouts. `signoff run --release` then gave SIGNOFF PASS at both levels in the
 same checkout (record "Release 1.1 build" in `runs/README.rst`). The layouts equal runs 23 and 24
@@ -111,7 +111,9 @@ Weaknesses that stay:
   budgets count from a reference register that a session with several corners chooses
   differently: in release 1.1 the `axi_wdata` outputs read 45.5 ps less setup in the flow, and
   on the release 1.0 layouts one input read 3.5 ps more hold. Four quantizer endpoints of the
-  engine read 14.1 ps less setup in the flow, and the cause was not found.
+  engine read 14.1 ps less setup in the flow, because the flow's timer reads three `AO332x1` cells
+  on that path 4.4 to 4.9 ps slower where the path's input shares its net with another input of
+  the cell (record "Extraction and slack correlation", section "Quantizer endpoints").
 * The shift-mode views were compared with flat timing once, on the layouts of release 1.0.
 
 RTL freeze: the RTL of commit 4cd9be4 is frozen, and release 1.1 carries it unchanged. A later
@@ -139,7 +141,7 @@ to a folder outside the checkout if you want results kept elsewhere.
 | `make ir-maps`, `make grid-check` | the static drop maps of each level and rail with the combined figure, and the check that the grid's inputs are those of the runs that met the drop margin |
 | `make handoff` | the hand-off of both levels in `build/handoff`: database, DEF, GDS, abstract LEF, Liberty of functional mode at three corners and of shift mode at SS and FF, netlist, SPEF at three corners, the constraints of both modes, the scan chain lists, the bump map, the timing reports of both modes and a manifest checked against the integration guide |
 | `make scan-chains`, `make shift-views`, `make scan-shift-swapped` | the chain lists and the shift-mode views alone, and the scan shift on a chain list with two flops exchanged, which must fail |
-| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own; 74 minutes on 15 cores |
+| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own; 60 minutes on 15 cores |
 | `make equiv-engine` | proof of the last engine netlist against the RTL |
 | `make early` | `signoff run --early` on both levels |
 
