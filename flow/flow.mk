@@ -222,3 +222,4 @@ check-floorplan-top: $(LAYOUT_BUILD)/fbc_top/place/fbc_top.odb
 include flow/handoff.mk
 include flow/power.mk
 include flow/scan_chains.mk
+include flow/shift_compare.mk
