@@ -104,10 +104,12 @@ The Liberty views hold the block's 5 % on-chip variation in their setup and hold
 their clock-to-output arcs, so you apply your cell derates to the block, as the top's own
 constraints do to the engine. The record "Timing views of shift mode" shows this at the scan
 ports, where the functional and shift views hold the same arcs. The views are timed on the final
-stage's extraction, which is made as sign-off's is and equals the handed-off SPEF. In that record
-the views of release 1.0 still came from the layout tool's own extraction: at the scan ports they
-agreed with flat timing on that extraction within 3.2 ps, and differed from flat timing on
-sign-off's SPEF by up to 13.1 ps, with hold up to 9.2 ps optimistic.
+stage's extraction, which is made as sign-off's is and equals the handed-off SPEF. On the release
+1.1 layouts the shift views agree with the netlists at the scan ports within 0.5 ps at the engine,
+and at the top are at most 1.8 ps optimistic, on the chains through ``u_engine0`` and
+``u_engine1`` (``make shift-view-compare``, which fails beyond 2.0 ps). The views of release 1.0
+still came from the layout tool's own extraction and differed from flat timing on sign-off's SPEF
+by up to 13.1 ps, with hold up to 9.2 ps optimistic.
 
 The whole sign-off runs of the release build ran the DRC deck on 150 of the top's 750 windows and on
 36 of the engine's 169, and did not judge the markers of the rules that the kit's stock blocks also

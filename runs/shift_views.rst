@@ -134,5 +134,61 @@ uncertainty on either side. The shift views' functional ports and their clock pi
 width, period, clock tree path) were not compared, and the functional views were compared with
 the shift views only at the scan ports. The port budgets of the shift constraints, which count
 from a reference register, were not applied, since the views refer to the clock port. No chip
-session read the views. The comparison sessions were run by hand in ``sta`` and are not part of
-``make``.
+session read the views. The comparison sessions above were run by hand in ``sta``, and the next
+section repeats them with ``make``.
+
+Release 1.1 layouts
+-------------------
+
+``make shift-view-compare`` now runs the same comparison (``scripts/shift_view_compare.tcl`` for
+each level, corner and side, and ``scripts/shift_view_compare.py`` for each pair), and
+``make signoff`` runs it after the hand-off. It fails when a scan port is missing or unparsed on
+either side, when the two sides relate a bit to different clocks, when a netlist path does not
+start or end at its chain's first or last flop as the chain list gives them, or when a view is
+optimistic by more than 2.0 ps: less setup or hold needed at a ``scan_in`` bit, a later earliest
+or an earlier latest delay at a ``scan_out`` bit. The netlists are read with the final stage's
+extraction, which from release 1.1 on equals sign-off's but for its date line, so the two
+extraction columns above become one.
+
+On the release 1.1 build of commit 5bbd364 (runs 23 and 24) it passed in about 3 min with 4
+sessions at once:
+
+========== ====== ================= ====== ======= ================= =============
+Level      Corner Figure            View   Netlist View minus netl.  Optimism (ps)
+========== ====== ================= ====== ======= ================= =============
+fbc_engine SS     scan_in setup     -15.0  -15.0   +0.0 to +0.1      0.0
+fbc_engine SS     scan_in hold      160.1  160.2   -0.1 to +0.0      0.1
+fbc_engine SS     scan_out latest   437.7  437.4   +0.2 to +0.5      -0.2
+fbc_engine SS     scan_out earliest 318.3  318.4   -0.1 to +0.0      0.0
+fbc_engine FF     scan_in setup     -30.8  -30.9   -0.1 to +0.0      0.1
+fbc_engine FF     scan_in hold      98.7   98.8    -0.1 to +0.1      0.1
+fbc_engine FF     scan_out latest   245.3  244.8   +0.3 to +0.4      -0.3
+fbc_engine FF     scan_out earliest 182.1  182.1   -0.1 to +0.0      0.0
+fbc_top    SS     scan_in setup     49.0   50.9    -1.8 to +0.0      1.8
+fbc_top    SS     scan_in hold      292.4  292.4   +0.0 to +2.2      0.0
+fbc_top    SS     scan_out latest   797.0  793.9   +0.1 to +3.5      -0.1
+fbc_top    SS     scan_out earliest 184.4  184.4   -0.1 to +1.8      1.8
+fbc_top    FF     scan_in setup     5.0    6.4     -1.4 to +0.2      1.4
+fbc_top    FF     scan_in hold      179.9  180.0   -0.2 to +1.8      0.2
+fbc_top    FF     scan_out latest   466.8  464.1   +0.1 to +2.8      -0.1
+fbc_top    FF     scan_out earliest 100.9  100.9   -0.5 to +1.2      1.2
+========== ====== ================= ====== ======= ================= =============
+
+Optimism is the largest over the bits, negative where every bit is pessimistic. Every path end
+of the netlists matched the chain lists (16 at the engine and 76 at the top, at each corner). The
+engine's views agree with its netlist within 0.5 ps. The top's largest optimism, 1.8 ps at SS in
+the setup of ``scan_in[7]`` and the earliest delay of ``scan_out[7]``, lies on chains 3 to 10,
+which pass through ``u_engine0`` and ``u_engine1``. There the view reads setup 1.3 to 1.8 ps
+lower and hold about 2.0 ps higher than the flat netlists, as if it saw those two engines' clock
+about 2 ps later. Chains 0 to 2 and 11 to 18 agree within 0.7 ps. The cause was not looked into,
+and the figure stands 0.2 ps inside the tolerance.
+
+``make shift-view-compare-wrong-corner`` compares the engine's SS view with its FF netlist and
+fails unless the comparison fails on the view's optimism alone, at the earliest delay of every
+``scan_out`` bit. It passed, the comparison stopping on lines such as::
+
+    FAIL: scan_in[1] setup: view optimistic by 30.28 ps (view -81.50, netlists -51.22)
+    FAIL: scan_out[0] earliest: view optimistic by 153.47 ps (view 362.96, netlists 209.49)
+
+With the tolerance raised to 1,000 ps the comparison passed and the target failed, as it must.
+TT, the functional views and the views' clock pin checks are still not compared.

@@ -17,7 +17,8 @@ the ECO stage on the routed databases, and gave **SIGNOFF PASS** at both levels
 (`runs/signoff_fbc_engine.txt`, `runs/signoff_fbc_top.txt`), and every check of the project's own
 passed on the routed layouts. `signoff run --release` then gave SIGNOFF PASS at both levels in the
 same checkout (record "Release 1.1 build" in `runs/README.rst`). The layouts equal runs 23 and 24
-of `runs/README.rst`. Later commits change only documents and run records. The cell count stays
+of `runs/README.rst`. Later commits add the comparison of the shift views with the netlists to
+`make signoff` and change documents and run records. The cell count stays
 above the requirement's plan, the one item in `signoff/pending`, and the open items below say
 why.
 
@@ -91,7 +92,8 @@ scan swap and stitching by clock gate, placement, clock trees, routing, the ECO 
 both levels with the kit's memory views, SIGNOFF PASS of both levels in the release run and with
 `--release`, the project's own checks on the routed layouts (scan shift against the chain lists,
 four-state runs with the cell checks, flat timing with the closure margins, layout and clock
-figures, register file markers, the grid's inputs, the flow's slack against sign-off's), the
+figures, register file markers, the grid's inputs, the flow's slack against sign-off's, the shift
+views against the netlists), the
 hand-off views, chain lists, shift-mode views and timing reports (`make handoff`), the
 integration guide (`doc/integration.rst`) and CI.
 
@@ -114,7 +116,10 @@ Weaknesses that stay:
   engine read 14.1 ps less setup in the flow, because the flow's timer reads three `AO332x1` cells
   on that path 4.4 to 4.9 ps slower where the path's input shares its net with another input of
   the cell (record "Extraction and slack correlation", section "Quantizer endpoints").
-* The shift-mode views were compared with flat timing once, on the layouts of release 1.0.
+* The shift-mode views agree with the netlists at the scan ports within 1.8 ps of optimism
+  (`make shift-view-compare` on the release build, tolerance 2.0 ps). The top's 1.8 ps lie on the
+  chains through two of the engines, and their cause was not looked into. TT, the functional
+  views and the clock pin checks of the views were not compared.
 
 RTL freeze: the RTL of commit 4cd9be4 is frozen, and release 1.1 carries it unchanged. A later
 RTL change needs a reason from a report, a review or a failing test, given in its commit message
@@ -141,6 +146,7 @@ to a folder outside the checkout if you want results kept elsewhere.
 | `make ir-maps`, `make grid-check` | the static drop maps of each level and rail with the combined figure, and the check that the grid's inputs are those of the runs that met the drop margin |
 | `make handoff` | the hand-off of both levels in `build/handoff`: database, DEF, GDS, abstract LEF, Liberty of functional mode at three corners and of shift mode at SS and FF, netlist, SPEF at three corners, the constraints of both modes, the scan chain lists, the bump map, the timing reports of both modes and a manifest checked against the integration guide |
 | `make scan-chains`, `make shift-views`, `make scan-shift-swapped` | the chain lists and the shift-mode views alone, and the scan shift on a chain list with two flops exchanged, which must fail |
+| `make shift-view-compare`, `make shift-view-compare-wrong-corner` | the shift views against the netlists at the scan ports of each level at SS and FF, and the engine's SS view against its FF netlist, which must fail |
 | `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own; 60 minutes on 15 cores |
 | `make equiv-engine` | proof of the last engine netlist against the RTL |
 | `make early` | `signoff run --early` on both levels |
