@@ -636,3 +636,11 @@ own:
 Both release runs passed every check, the record check among them (18 and 19 figures), which
 compared each figure with the rows that the release build had written to ``runs/signoff.csv``.
 The engine's run took 14 min and the top's 18 min.
+
+After the release, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran again in a clean checkout
+of commit 2e12500, which adds ``make shift-view-compare`` to it (record "Timing views of shift
+mode"), with an empty build folder and an empty home folder. It exited with status 0 after
+74 min, beside a CI run in its first 17 min. Both levels gave SIGNOFF PASS with the same figures
+and ``runs/signoff.csv`` unchanged, the layouts again had the DEF digests of the grid record, and
+every check of the project's own passed, the shift view comparison among them with the same
+tables as on the release build.

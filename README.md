@@ -18,7 +18,8 @@ the ECO stage on the routed databases, and gave **SIGNOFF PASS** at both levels
 passed on the routed layouts. `signoff run --release` then gave SIGNOFF PASS at both levels in the
 same checkout (record "Release 1.1 build" in `runs/README.rst`). The layouts equal runs 23 and 24
 of `runs/README.rst`. Later commits add the comparison of the shift views with the netlists to
-`make signoff` and change documents and run records. The cell count stays
+`make signoff` and change documents and run records, and `make signoff` of commit 2e12500 gave
+the same verdicts and figures with that comparison passing. The cell count stays
 above the requirement's plan, the one item in `signoff/pending`, and the open items below say
 why.
 
