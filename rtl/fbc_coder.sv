@@ -130,17 +130,21 @@ module fbc_coder
     .gclk    (output_clk)
   );
 
-  // Register the bank outputs, then hold the first word of each group
-  logic [255:0] bank_data;
+  // Register the plane's word of each read, then hold the first word of each group
+  // Both words of a group come from the plane memory that the group's low bits name, the first a
+  // cycle ahead of the second.
+  logic [63:0]  first_read;
   logic [63:0]  first_word;
+  logic [63:0]  second_word;
   logic [127:0] group_coefs;
 
   always_ff @(posedge coding_clk) begin
-    bank_data <= coef_rdata;
-    first_word <= bank_data[64*stage_group[CAPTURE][1:0] +: 64];
+    first_read <= coef_rdata[64*stage_group[READ_SECOND][1:0] +: 64];
+    first_word <= first_read;
+    second_word <= coef_rdata[64*stage_group[CAPTURE][1:0] +: 64];
   end
 
-  assign group_coefs = {bank_data[64*stage_group[QUANTIZE][1:0] +: 64], first_word};
+  assign group_coefs = {second_word, first_word};
 
   // Quantize, choose and pack
   logic [NUM_STEPS-2:0][7:0] group_len;

@@ -63,8 +63,10 @@ module fbc_coef_write (
     end
   end
 
-  // Level 2 columns 0..3 of LL2, HL2, LH2 and HH2
-  logic [3:0][3:0][3:0][12:0] level2_held;
+  // Level 2 columns 0..2 of LL2, HL2, LH2 and HH2
+  // Column 3 is written from the level 2 outputs, which hold it until the next column is
+  // announced, by which time every pending word has been written.
+  logic [3:0][3:0][2:0][12:0] level2_held;
   logic [3:0]                 level2_pending;
   logic [1:0]                 level2_row_q;
   logic                       level2_block_q;
@@ -74,13 +76,14 @@ module fbc_coef_write (
 
   always_ff @(posedge clk) begin
     if (level2_valid) begin
-      for (int plane = 0; plane < 4; plane++) begin
-        level2_held[0][plane][level2_column] <= level2_ll[plane];
-        level2_held[1][plane][level2_column] <= level2_hl[plane];
-        level2_held[2][plane][level2_column] <= level2_lh[plane];
-        level2_held[3][plane][level2_column] <= level2_hh[plane];
-      end
-      if (level2_column == 2'd3) begin
+      if (level2_column != 2'd3) begin
+        for (int plane = 0; plane < 4; plane++) begin
+          level2_held[0][plane][level2_column] <= level2_ll[plane];
+          level2_held[1][plane][level2_column] <= level2_hl[plane];
+          level2_held[2][plane][level2_column] <= level2_lh[plane];
+          level2_held[3][plane][level2_column] <= level2_hh[plane];
+        end
+      end else begin
         level2_row_q <= level2_row;
         level2_block_q <= level2_block;
       end
@@ -114,9 +117,24 @@ module fbc_coef_write (
   end
 
   // Word of columns 0..3, column x in bits 16x+15:16x
-  logic             next_enable;
-  logic [6:0]       next_address;
-  logic [3:0][63:0] next_data;
+  // Coefficients stay within 13 bits, so only those are registered and the banks get their sign
+  // extension.
+  logic                  next_enable;
+  logic [6:0]            next_address;
+  logic [3:0][3:0][12:0] next_data;
+  logic [3:0][12:0]      level2_last;
+  logic [3:0][3:0][12:0] write_value;
+
+  always_comb begin
+    for (int plane = 0; plane < 4; plane++) begin
+      case (level2_band)
+        2'd0: level2_last[plane] = level2_ll[plane];
+        2'd1: level2_last[plane] = level2_hl[plane];
+        2'd2: level2_last[plane] = level2_lh[plane];
+        default: level2_last[plane] = level2_hh[plane];
+      endcase
+    end
+  end
 
   always_comb begin
     next_enable = level1_write || level2_write;
@@ -125,32 +143,33 @@ module fbc_coef_write (
     if (level1_half_done) begin
       next_address = {level1_block, 2'd1, level1_row, level1_column[2]};
       for (int plane = 0; plane < 4; plane++) begin
-        next_data[plane][63:48] = {{5{level1_hl[plane][10]}}, level1_hl[plane]};
+        next_data[plane][3] = 13'(signed'(level1_hl[plane]));
         for (int column = 0; column < 3; column++) begin
-          next_data[plane][16 * column +: 16] = {{5{level1_held[0][plane][column][10]}}, level1_held[0][plane][column]};
+          next_data[plane][column] = 13'(signed'(level1_held[0][plane][column]));
         end
       end
     end else if (level1_lh_step) begin
       next_address = {level1_block_q, 2'd2, level1_row_q, level1_half_q};
       for (int plane = 0; plane < 4; plane++) begin
-        next_data[plane][63:48] = {{5{level1_lh[plane][10]}}, level1_lh[plane]};
+        next_data[plane][3] = 13'(signed'(level1_lh[plane]));
         for (int column = 0; column < 3; column++) begin
-          next_data[plane][16 * column +: 16] = {{5{level1_held[1][plane][column][10]}}, level1_held[1][plane][column]};
+          next_data[plane][column] = 13'(signed'(level1_held[1][plane][column]));
         end
       end
     end else if (level1_hh_step) begin
       next_address = {level1_block_q, 2'd3, level1_row_q, level1_half_q};
       for (int plane = 0; plane < 4; plane++) begin
-        next_data[plane][63:48] = {{5{level1_hh_last[plane][10]}}, level1_hh_last[plane]};
+        next_data[plane][3] = 13'(signed'(level1_hh_last[plane]));
         for (int column = 0; column < 3; column++) begin
-          next_data[plane][16 * column +: 16] = {{5{level1_held[2][plane][column][10]}}, level1_held[2][plane][column]};
+          next_data[plane][column] = 13'(signed'(level1_held[2][plane][column]));
         end
       end
     end else begin
       next_address = {level2_block_q, 2'd0, level2_band, level2_row_q};
       for (int plane = 0; plane < 4; plane++) begin
-        for (int column = 0; column < 4; column++) begin
-          next_data[plane][16 * column +: 16] = {{3{level2_held[level2_band][plane][column][12]}}, level2_held[level2_band][plane][column]};
+        next_data[plane][3] = level2_last[plane];
+        for (int column = 0; column < 3; column++) begin
+          next_data[plane][column] = level2_held[level2_band][plane][column];
         end
       end
     end
@@ -168,11 +187,26 @@ module fbc_coef_write (
   always_ff @(posedge clk) begin
     if (next_enable) begin
       write_address <= next_address;
-      write_data <= next_data;
+      write_value <= next_data;
+    end
+  end
+
+  always_comb begin
+    for (int plane = 0; plane < 4; plane++) begin
+      for (int column = 0; column < 4; column++) begin
+        write_data[plane][16 * column +: 16] = 16'(signed'(write_value[plane][column]));
+      end
     end
   end
 
   assign busy = level1_lh_step || level1_hh_step || level2_pending != 4'd0 || write_enable;
+
+  // Check that column 3 of level 2 holds while its words are pending
+  // In four-state simulation the reset can read 1 for one cycle before it first reads 0, while
+  // the state is still unknown, so the check also waits for a known sampled reset.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (level2_pending == 4'd0
+                   || ($stable(level2_ll) && $stable(level2_hl) && $stable(level2_lh) && $stable(level2_hh))))
+    else $error("coefficient writer: level 2 column 3 changed before its words were written");
 
   // Check the hand-over of held words and the coefficient range
   always @(posedge clk) begin

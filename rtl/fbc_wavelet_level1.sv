@@ -258,7 +258,9 @@ module fbc_wavelet_level1 (
   end
 
   // Vertical update, index 0 is the low row and 1 the high row
-  logic [1:0][3:0][9:0] low_row;
+  // The high row is the lower detail itself, which holds until the horizontal stage has read it.
+  logic [1:0][3:0][9:0]      low_row;
+  logic [1:0][3:0][9:0]      low_row_q;
   logic [1:0][1:0][3:0][9:0] vertical_q;
 
   for (genvar pixel = 0; pixel < 2; pixel++) begin : g_vertical_update
@@ -274,10 +276,11 @@ module fbc_wavelet_level1 (
 
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
-      vertical_q[0] <= low_row;
-      vertical_q[1] <= lower_detail_q;
+      low_row_q <= low_row;
     end
   end
+
+  assign vertical_q = {lower_detail_q, low_row_q};
 
   // Horizontal predict along the row, holding the previous column pair
   logic [1:0][3:0][9:0]  previous_even;
@@ -349,7 +352,6 @@ module fbc_wavelet_level1 (
 
   // Horizontal update
   logic [1:0][3:0][10:0] horizontal_smooth;
-  logic [3:0][10:0]      ll1_coef;
 
   for (genvar band = 0; band < 2; band++) begin : g_horizontal_update
     for (genvar plane = 0; plane < 4; plane++) begin : g_plane
@@ -370,12 +372,15 @@ module fbc_wavelet_level1 (
     end
   end
 
+  // HL, HH and LL hold for the cycle of coef_valid only, which is when they are taken
+  // The horizontal registers are next loaded at the end of that cycle. LH is read for one more
+  // cycle, so it gets a register of its own.
+  assign coef_hl = horizontal_detail_q[0];
+  assign coef_hh = horizontal_detail_q[1];
+
   always_ff @(posedge clk) begin
     if (horizontal_valid) begin
-      ll1_coef <= horizontal_smooth[0];
-      coef_hl <= horizontal_detail_q[0];
       coef_lh <= horizontal_smooth[1];
-      coef_hh <= horizontal_detail_q[1];
       coef_row <= horizontal_row;
       coef_column <= horizontal_column;
       coef_block <= horizontal_block;
@@ -397,7 +402,7 @@ module fbc_wavelet_level1 (
   always_comb begin
     for (int plane = 0; plane < 4; plane++) begin
       // Level 2 reads the low 11 bits only, so the upper bits need no sign
-      ll1_write_data[16 * plane +: 16] = {5'd0, ll1_coef[plane]};
+      ll1_write_data[16 * plane +: 16] = {5'd0, horizontal_smooth[0][plane]};
     end
   end
 

@@ -228,7 +228,9 @@ module fbc_wavelet_level2 (
   end
 
   // Vertical update, index 0 is the low row and 1 the high row
+  // The high row is the lower detail itself, which holds until the horizontal stage has read it.
   logic [3:0][11:0]      low_row;
+  logic [3:0][11:0]      low_row_q;
   logic [1:0][3:0][11:0] vertical_q;
 
   for (genvar plane = 0; plane < 4; plane++) begin : g_vertical_update
@@ -242,10 +244,11 @@ module fbc_wavelet_level2 (
 
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
-      vertical_q[0] <= low_row;
-      vertical_q[1] <= lower_detail_q;
+      low_row_q <= low_row;
     end
   end
+
+  assign vertical_q = {lower_detail_q, low_row_q};
 
   // Horizontal predict on even columns, holding the previous pair
   logic [1:0][3:0][11:0] previous_even;
