@@ -44,10 +44,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # tree must not be added to inputs and taken from outputs.
 set_clock_latency 0 [all_clocks]
 
-# Synthesize
+# Synthesize at high effort
+# High effort gave 0.6 % less cell area in the engine than the default for about three times the
+# run time. Unknown values are kept step by step, as at the default effort, because the four-state
+# runs simulate the netlist from power-up.
 file mkdir $out
 file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -effort high -unknowns keep -stages $out/stages
 
 # Write the netlist
 write_netlist -flat -paths $out/$level.gates.v
