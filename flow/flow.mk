@@ -223,3 +223,4 @@ include flow/handoff.mk
 include flow/power.mk
 include flow/scan_chains.mk
 include flow/shift_compare.mk
+include flow/area_census.mk
