@@ -135,6 +135,7 @@ module fbc_rate_ctrl
   logic                       decide_valid;
   logic                       decide_last;
   logic [4:0]                 decide_drains;
+  logic [NUM_STEPS-2:0][7:0]  decide_group_len;
   logic [NUM_STEPS-1:0][7:0]  decide_len;
   value_t [NUM_STEPS-1:0]     count_limit;
   value_t [NUM_STEPS-1:0]     prev_limit;
@@ -145,7 +146,7 @@ module fbc_rate_ctrl
       decide_valid <= 1'b0;
       decide_last <= 1'b0;
       decide_drains <= '0;
-      decide_len <= '0;
+      decide_group_len <= '0;
       count_limit <= '0;
       prev_limit <= '0;
       len_fits <= '0;
@@ -153,13 +154,20 @@ module fbc_rate_ctrl
       decide_valid <= limit_valid;
       decide_last <= limit_last;
       decide_drains <= limit_drains;
-      decide_len <= cand_len;
+      decide_group_len <= group_len;
       for (int i = 0; i < NUM_STEPS; i++) begin
         count_limit[i] <= limit_reach - value_t'(cand_len[i]);
         prev_limit[i] <= limit_pair - value_t'(cand_len[i]);
         len_fits[i] <= (value_t'(cand_len[i]) <= limit_alone);
       end
     end
+  end
+
+  // The zero candidate's length is a constant
+  always_comb begin
+    for (int i = 0; i < NUM_STEPS - 1; i++)
+      decide_len[i] = decide_group_len[i];
+    decide_len[NUM_STEPS-1] = 8'(MIN_GROUP_BITS);
   end
 
   // Pick the finest candidate that fits

@@ -155,23 +155,15 @@ module fbc_wavelet_level1 (
     stage_tag[6:2] <= stage_tag[5:1];
   end
 
-  // Capture read data
-  logic [3:0]       read_pending;
-  logic [3:0][63:0] raw;
+  // Capture window row 0
+  // The memory that holds row 0 is read again for row 4 in the slot's second cycle. The other
+  // memories hold their first words until the next slot's reads, so the transform takes them
+  // straight from the memories one cycle later, together with row 4.
+  logic [63:0] first_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pending <= '0;
-    end else begin
-      read_pending <= read_enable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int memory = 0; memory < 4; memory++) begin
-      if (read_pending[memory]) begin
-        raw[memory] <= read_data[memory];
-      end
+    if (stage_valid[1]) begin
+      first_row <= read_data[stage_tag[1].rotation];
     end
   end
 
@@ -181,11 +173,12 @@ module fbc_wavelet_level1 (
   logic [4:0][1:0][3:0][8:0] window_ycc;
 
   always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      window[row] = raw[stage_tag[2].rotation + 2'(row)];
+    window[0] = first_row;
+    for (int row = 1; row < 4; row++) begin
+      window[row] = read_data[stage_tag[2].rotation + 2'(row)];
     end
     if (stage_tag[2].row_pair == 3'd0) begin
-      window[1] = raw[stage_tag[2].rotation + 2'd3];
+      window[1] = read_data[stage_tag[2].rotation + 2'd3];
     end
   end
 
@@ -208,7 +201,7 @@ module fbc_wavelet_level1 (
   logic [63:0]          last_row;
   logic [1:0][3:0][8:0] last_row_planes;
 
-  assign last_row = (stage_tag[3].row_pair == 3'd7) ? raw[stage_tag[3].rotation + 2'd2] : raw[stage_tag[3].rotation];
+  assign last_row = (stage_tag[2].row_pair == 3'd7) ? read_data[stage_tag[2].rotation + 2'd2] : read_data[stage_tag[2].rotation];
 
   for (genvar pixel = 0; pixel < 2; pixel++) begin : g_last_transform
     fbc_color_transform u_transform (
@@ -218,7 +211,7 @@ module fbc_wavelet_level1 (
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
+    if (stage_valid[2]) begin
       window_ycc[4] <= last_row_planes;
     end
   end

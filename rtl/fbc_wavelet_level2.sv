@@ -167,12 +167,17 @@ module fbc_wavelet_level2 (
     stage_tag[6:2] <= stage_tag[5:1];
   end
 
-  // Capture read data, 11 bits of each plane
+  // Capture read data of phases 0 and 1, 11 bits of each plane
+  // The even word of phase 2 and the odd word of phase 1 are taken straight from the memories in
+  // the next slot's phase 0, before its reads change them. The even word of phase 1 is the centre
+  // row, and it holds until the vertical update has read it.
   logic                       even_pending;
   logic                       odd_pending;
   logic [1:0]                 pending_phase;
-  logic [2:0][3:0][10:0]      even_rows;
-  logic [1:0][3:0][10:0]      odd_rows;
+  logic [1:0][3:0][10:0]      even_rows;
+  logic [3:0][10:0]           odd_row;
+  logic [3:0][10:0]           even_last;
+  logic [3:0][10:0]           odd_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,12 +193,19 @@ module fbc_wavelet_level2 (
 
   always_ff @(posedge clk) begin
     for (int plane = 0; plane < 4; plane++) begin
-      if (even_pending) begin
-        even_rows[pending_phase][plane] <= even_read_data[16 * plane +: 11];
+      if (even_pending && pending_phase != 2'd2) begin
+        even_rows[pending_phase[0]][plane] <= even_read_data[16 * plane +: 11];
       end
-      if (odd_pending) begin
-        odd_rows[pending_phase[0]][plane] <= odd_read_data[16 * plane +: 11];
+      if (odd_pending && pending_phase == 2'd0) begin
+        odd_row[plane] <= odd_read_data[16 * plane +: 11];
       end
+    end
+  end
+
+  always_comb begin
+    for (int plane = 0; plane < 4; plane++) begin
+      even_last[plane] = even_read_data[16 * plane +: 11];
+      odd_last[plane] = odd_read_data[16 * plane +: 11];
     end
   end
 
@@ -202,28 +214,26 @@ module fbc_wavelet_level2 (
   logic [3:0][11:0] lower_detail;
   logic [3:0][11:0] upper_detail_q;
   logic [3:0][11:0] lower_detail_q;
-  logic [3:0][10:0] center_q;
 
   for (genvar plane = 0; plane < 4; plane++) begin : g_vertical_predict
     fbc_lift_predict #(.WIDTH(11)) u_upper (
-      .odd        (odd_rows[0][plane]),
+      .odd        (odd_row[plane]),
       .even_left  (even_rows[0][plane]),
       .even_right (even_rows[1][plane]),
       .detail     (upper_detail[plane])
     );
     fbc_lift_predict #(.WIDTH(11)) u_lower (
-      .odd        (odd_rows[1][plane]),
+      .odd        (odd_last[plane]),
       .even_left  (even_rows[1][plane]),
-      .even_right (even_rows[2][plane]),
+      .even_right (even_last[plane]),
       .detail     (lower_detail[plane])
     );
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
+    if (stage_valid[3]) begin
       upper_detail_q <= upper_detail;
       lower_detail_q <= lower_detail;
-      center_q <= even_rows[1];
     end
   end
 
@@ -235,7 +245,7 @@ module fbc_wavelet_level2 (
 
   for (genvar plane = 0; plane < 4; plane++) begin : g_vertical_update
     fbc_lift_update #(.WIDTH(11)) u_update (
-      .even         (center_q[plane]),
+      .even         (even_rows[1][plane]),
       .detail_left  (upper_detail_q[plane]),
       .detail_right (lower_detail_q[plane]),
       .smooth       (low_row[plane])
