@@ -12,7 +12,53 @@ global_placement -timing_driven -density $place_density
 file mkdir $results/place
 source [file join $flow_dir chains.tcl]
 
-# Give each tie load its own tie cell
+# Share tie cells among the memories' write mask pins
+# Each memory's mask pins are constant. They take one tie cell for each group of pins beside them,
+# where a tie cell for every pin took 640 cells an engine, and repair leaves those nets alone.
+set block [current_block]
+set tie_master [[ord::get_db] findMaster $mask_tie_cell]
+set mask_ties 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $memory_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set mask_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $mask_pin_pattern [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend mask_pins [list $x $y $iterm]
+    }
+  }
+  set mask_pins [lsort -integer -index 1 [lsort -integer -index 0 $mask_pins]]
+  for {set first 0} {$first < [llength $mask_pins]} {incr first $mask_tie_fanout} {
+    set group [lrange $mask_pins $first [expr {$first + $mask_tie_fanout - 1}]]
+    set name "mask_tie_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_$mask_ties"
+    set tie [odb::dbInst_create $block $tie_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign $pin x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr mask_ties
+  }
+}
+puts "memory write masks: $mask_ties shared tie cells"
+
+# Give each other tie load its own tie cell
 repair_tie_fanout -separation $tie_separation
 
 # Put a buffer between every port and the logic
