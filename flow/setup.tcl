@@ -93,6 +93,11 @@ proc read_constraints {} {
   source $platform/setRC.tcl
   set_dont_use $dont_use_cells
 
+  # Take the tool's own settings, where its hooks give them
+  if {[info procs layout_settings] ne ""} {
+    layout_settings
+  }
+
   # The platform's clock wire estimate is over twice the resistance of M5,
   # which carries most of the tree, so the tree would be sized for it.
   set_wire_rc -clock -layer $clock_wire_layer
