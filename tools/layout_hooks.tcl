@@ -1,5 +1,13 @@
 # Layout hooks for laypnr
 
+# Leave out laypnr's cures of nets that neighbours may throw
+# Its repair buffers nets into and over hardened blocks against crosstalk,
+# which sign-off does not time. In the top's route stage of release 1.1 that
+# took 2,143 buffers on 1,444 nets.
+proc layout_settings {} {
+  set_signoff_parts -noise_cures 0
+}
+
 # Bound the clock tree with laypnr's own options
 # Its tree builder spends skew on timing unless -max_skew bounds it, and
 # -max_sink_slew caps the slew at the registers' clock pins.
