@@ -44,6 +44,16 @@ set clock_sink_slew 70.0
 set clock_max_skew 25.0
 set clock_slew_limit 60.0
 
+# Memories' clock lead
+# The memories hold their inputs 50 ps past the clock at every corner. Their
+# clock buffers are fed from the root buffer's net (root), about 60 ps ahead of
+# the registers at FF and 110 ps at SS, so that the tree meets that hold and
+# not hold cells. Paths out of the memories keep 37 ps of hold at SS behind
+# their 218 ps clock-to-output. A count of stages feeds from that far up the
+# tree instead, and 0 clocks the memories with the registers.
+set memory_clock_lead root
+set memory_clock_feeder BUFx8_ASAP7_75t_L
+
 # Timing repair after the tree
 # At the extraction's worst hold endpoints the placement estimate read hold
 # 1.5 ps high on average, and the ECO stage mends the rest on extracted

@@ -87,6 +87,7 @@ proc leaf_buffers {net} {
 # the same clock net and fed from that leaf's input, so that the memory is
 # clocked with the registers and its heavy pin stays off the leaf net.
 set memory_buffers 0
+set hung_buffers [dict create]
 foreach {iterm source_net} $memory_clocks {
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -107,6 +108,7 @@ foreach {iterm source_net} $memory_clocks {
   set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
   regsub -all {[^A-Za-z0-9_]} $name _ name
   set buffer [odb::dbInst_create $block [$nearest getMaster] clock_memory_$name]
+  dict set hung_buffers clock_memory_$name 1
   set net [odb::dbNet_create $block clock_memory_${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
@@ -119,6 +121,169 @@ foreach {iterm source_net} $memory_clocks {
     [[$iterm getMTerm] getName] [$nearest getName] [um $nearest_distance]]
 }
 if {$memory_buffers > 0} {
+  detailed_placement
+  global_connect
+}
+
+# Tree buffer that drives a net, or nothing at a port or a gate
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[lsearch -exact [concat $::clock_buffers $::clock_root_buffer] [[$inst getMaster] getName]] >= 0} {
+        return $inst
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# Whether a net feeds more than the memories' clock buffers
+proc feeds_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      return 1
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Clock the memories ahead of the registers
+# Each memory clock pin's buffer is fed from a feeder of its memory, which
+# stands beside the tree buffer memory_clock_lead stages further up and takes
+# that buffer's input (for root, the root buffer's output). Where the tree
+# builder's own buffer of the pin shares its driver with registers, it stays
+# there as a load, so that those registers keep the arrival that the tree
+# balanced, and a copy on the feeder takes the pin. Tree buffers left without
+# a load are removed.
+if {$memory_clock_lead ne "root" && ![string is digit -strict $memory_clock_lead]} {
+  error "memory_clock_lead is neither a count of stages nor root: $memory_clock_lead"
+}
+set feeders [dict create]
+set fed_buffers [dict create]
+set old_drivers {}
+set load_buffers 0
+foreach inst [$block getInsts] {
+  if {$memory_clock_lead eq "0" || [lsearch -exact $memory_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]
+        || ![get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} {
+      continue
+    }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set leaf [tree_driver [$iterm getNet]]
+    if {$leaf eq ""} {
+      error "memory clock $pin_name has no buffer of the tree"
+    }
+    set pins {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {![[[$load getInst] getMaster] isBlock]} {
+        error "buffer [$leaf getName] of memory clock $pin_name also drives [[$load getInst] getName]"
+      }
+      lappend pins $load
+    }
+    if {[dict exists $fed_buffers [$leaf getName]]} {
+      continue
+    }
+    dict set fed_buffers [$leaf getName] 1
+
+    # Climb the tree's own buffers, never past a gate
+    # The feeder stays below the root buffer, because the port's weak driver
+    # would slow the edge of the whole tree.
+    set ancestor $leaf
+    set stages -1
+    while {$memory_clock_lead eq "root" || $stages < $memory_clock_lead} {
+      set above [tree_driver [[$ancestor findITerm A] getNet]]
+      if {$above eq "" || [tree_driver [[$above findITerm A] getNet]] eq ""} {
+        break
+      }
+      set ancestor $above
+      incr stages
+    }
+    if {$stages < 1} {
+      puts "memory clock $pin_name: no tree buffer above its own, left as built"
+      continue
+    }
+
+    # Add the memory's feeder beside the ancestor
+    set name "[$inst getName]_[$ancestor getName]"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    if {![dict exists $feeders $name]} {
+      set feeder [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_feeder] clock_memory_lead_$name]
+      set net [odb::dbNet_create $block clock_memory_lead_${name}_net]
+      $net setSigType CLOCK
+      [$feeder findITerm A] connect [[$ancestor findITerm A] getNet]
+      [$feeder findITerm Y] connect $net
+      $feeder setLocation {*}[$ancestor getLocation]
+      $feeder setPlacementStatus PLACED
+      dict set feeders $name $feeder
+    }
+    set feeder_net [[[dict get $feeders $name] findITerm Y] getNet]
+
+    # Move the pin's buffer onto the feeder, or a copy where registers share its driver
+    set input [$leaf findITerm A]
+    set parent [tree_driver [$input getNet]]
+    if {![dict exists $hung_buffers [$leaf getName]] && [feeds_registers [$input getNet]]} {
+      set copy [odb::dbInst_create $block [$leaf getMaster] clock_memory_own_[$leaf getName]]
+      set net [odb::dbNet_create $block clock_memory_own_[$leaf getName]_net]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $feeder_net
+      [$copy findITerm Y] connect $net
+      $copy setLocation {*}[$leaf getLocation]
+      $copy setPlacementStatus PLACED
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      incr load_buffers
+      puts "memory clock $pin_name: copy of [$leaf getName] fed beside [$ancestor getName], $stages stages up,\
+        [$leaf getName] kept as a load of [$parent getName]"
+    } else {
+      lappend old_drivers [$parent getName]
+      $input disconnect
+      $input connect $feeder_net
+      puts "memory clock $pin_name: buffer [$leaf getName] fed beside [$ancestor getName], $stages stages up"
+    }
+  }
+}
+
+# Remove the tree buffers that drive nothing now
+set removed_buffers 0
+while {[llength $old_drivers] > 0} {
+  set old_drivers [lassign $old_drivers name]
+  set driver [$block findInst $name]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set output [[$driver findITerm Y] getNet]
+  if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+    continue
+  }
+  set above [tree_driver [[$driver findITerm A] getNet]]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $output
+  incr removed_buffers
+  if {$above ne ""} {
+    lappend old_drivers [$above getName]
+  }
+}
+puts "memory clock lead: [dict size $feeders] feeders, $load_buffers buffers kept as loads, $removed_buffers tree buffers removed"
+if {[dict size $feeders] > 0} {
   detailed_placement
   global_connect
 }
@@ -163,5 +328,6 @@ estimate_parasitics -placement
 
 save_stage cts
 set report_stage cts
-set stage_figures [list "memory clock buffers" $memory_buffers "hold buffers" $hold_buffers]
+set stage_figures [list "memory clock buffers" $memory_buffers "memory clock feeders" [dict size $feeders] \
+  "tree buffers kept as loads" $load_buffers "tree buffers removed" $removed_buffers "hold buffers" $hold_buffers]
 source [file join $flow_dir stage_report.tcl]

@@ -42,8 +42,9 @@ set pin_regions {
 }
 
 # Clock tree
-# The tree builder balances the register files' clock pins with the
-# registers (within 15 ps at every corner), so they stay on the tree.
+# The tree builder gives each register file clock pin a buffer of its own,
+# which the memory clock lead then feeds from the root, so the register files
+# stay on the tree.
 set hang_memory_clocks 0
 
 # Routing

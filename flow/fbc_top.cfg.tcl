@@ -45,8 +45,12 @@ set pin_regions {
 }
 
 # Clock tree
-# The staging memories join the register tree after it is built.
+# The staging memories join the register tree after it is built, and keep the
+# registers' arrival. Fed from the root they came 160 ps ahead at FF, so paths
+# out of them needed hold cells, and fed four stages up they moved the top's
+# registers by up to 9 ps after routing.
 set hang_memory_clocks 1
+set memory_clock_lead 0
 
 # Routing
 set signal_layers M2-M7

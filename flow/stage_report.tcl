@@ -42,10 +42,13 @@ proc clock_arrival {clock pin corner} {
 }
 
 # Latency of each register's clock pin at one corner
+# The kit's memories are no macros to the timer, only memories, and are left
+# out like the blocks.
 proc register_latencies {clock corner} {
   set latencies {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
       lappend latencies [clock_arrival $clock $pin $corner]
     }
   }
