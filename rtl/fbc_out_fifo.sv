@@ -53,14 +53,14 @@ module fbc_out_fifo
   end
 
   // Send the pair over two cycles
-  logic [127:0] second_data;
-  logic         second_last;
-  logic         second_pending;
+  // The second word is read from its slot in the cycle after the pop. The slot is not written
+  // again by then, because a push never meets a full FIFO (checked below): the rate controller
+  // leaves at most 16 complete words with the packer's, counting the next group's.
+  logic [PTR_BITS-1:0] sent_ptr;
+  logic                second_last;
+  logic                second_pending;
 
-  always_ff @(posedge data_clk) begin
-    if (pop)
-      second_data <= pair_data[read_ptr][127:0];
-  end
+  assign sent_ptr = read_ptr - 1'b1;
 
   // Tiles of the blocks in flight
   logic [1:0][15:0] tile_queue;
@@ -104,7 +104,7 @@ module fbc_out_fifo
       if (pop)
         out_data <= pair_data[read_ptr][255:128];
       else if (second_pending)
-        out_data <= second_data;
+        out_data <= pair_data[sent_ptr][127:0];
       else
         out_data <= '0;
       if (pop)
@@ -117,8 +117,8 @@ module fbc_out_fifo
   // Storage and tile queue bounds
   // In four-state simulation the reset can read 1 for one cycle before it first reads 0, while
   // the state is still unknown, so the checks also wait for a known sampled reset.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!(push && !pop) || (pair_count < 5'(PAIRS))))
-    else $error("output FIFO overflow");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!push || (pair_count < 5'(PAIRS))))
+    else $error("output FIFO overflow: push into a full FIFO");
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rst_n !== 1'bx) -> (!(tile_push && !tile_pop) || (tile_count < 2'd2)))
     else $error("more than two blocks in the coder");
