@@ -5,10 +5,9 @@ set abstract_dir $::env(FLOW_ABSTRACTS)
 set memory_masters {fakeram_256x128}
 
 # Floorplan
-# The core holds two columns of engines around the spine, and the spine is
-# as wide as the two staging memories with their channel and halos.
+# The core holds two columns of engines around the spine, which the
+# floorplan sizes to the two staging memories with their channel and halos.
 set outline blocks
-set spine_width 48.0
 set block_gap 5.4
 set block_gap_limit 10.0
 set core_margin 1.08

@@ -43,6 +43,11 @@ if {$outline eq "utilization"} {
   set core_height [snap_up [expr {$core_width * $aspect_ratio}] $row_height]
 } else {
   # Fit the hardened blocks in two columns around the spine
+  # The spine is as wide as its pair of memories with their channel and their halos to the blocks.
+  set spine_master [[ord::get_db] findMaster [lindex $memory_rows 1]]
+  set spine_width [snap_up [expr {2 * [um [$spine_master getWidth]] + $channel_width + 2 * [lindex $macro_halo 0]}] \
+    [expr {2 * $site_width}]]
+  puts [format "spine: %.3f um for two %s" $spine_width [$spine_master getName]]
   set block_master [[ord::get_db] findMaster [lindex $hardened_blocks 0]]
   set block_width [um [$block_master getWidth]]
   set block_height [um [$block_master getHeight]]
