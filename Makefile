@@ -198,8 +198,15 @@ FIGURES_TOP ?= $(BUILD)/fbc_top/final
 FIGURES_ENGINE ?= $(BUILD)/fbc_engine/final
 FIGURES_OUT ?= $(BUILD)/figures
 FIGURES_ENGINES ?= u_engine0 u_engine1 u_engine2 u_engine3
+# Outline targets of release 1.2: the engine's netlist cell area 10 % below release 1.1's at the
+# starting utilization of 56 %, and the top's die that the floorplan builds around such an engine
+FIGURES_ENGINE_AREA_MAX ?= 4741
+FIGURES_TOP_DIE_MAX ?= 68800
+FIGURES_UTILIZATION_BAND ?= 55.5 56.5
+FIGURES_PENDING ?= signoff/pending
 FIGURES_ENV = FIG_TOP=$(FIGURES_TOP) FIG_ENGINE=$(FIGURES_ENGINE) FIG_VIEWS=$(BUILD)/views FIG_OUT=$(FIGURES_OUT) \
-  FIG_ENGINES="$(FIGURES_ENGINES)"
+  FIG_ENGINES="$(FIGURES_ENGINES)" FIG_ENGINE_AREA_MAX=$(FIGURES_ENGINE_AREA_MAX) FIG_TOP_DIE_MAX=$(FIGURES_TOP_DIE_MAX) \
+  FIG_UTILIZATION_BAND="$(FIGURES_UTILIZATION_BAND)" FIG_PENDING=$(FIGURES_PENDING)
 
 .PHONY: figures
 

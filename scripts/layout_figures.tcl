@@ -234,6 +234,43 @@ if {$level eq "fbc_top"} {
   }
 }
 
+# Hold the outline to its targets
+# A target that is missed fails unless signoff/pending lists it under its key, as an open item with
+# its best figure.
+set pending_path [require_file [setting FIG_PENDING]]
+set handle [open $pending_path]
+set pending_keys [lmap line [split [read $handle] "\n"] {lindex $line 0}]
+close $handle
+set die_box [box_um [$block getDieArea]]
+set die_area [expr {([lindex $die_box 2] - [lindex $die_box 0]) * ([lindex $die_box 3] - [lindex $die_box 1])}]
+figure "$level die area" $die_area um2
+set misses {}
+if {$level eq "fbc_engine"} {
+  set start [expr {100.0 * ($netlist_area + $fixed_area) / $core_area}]
+  lassign [setting FIG_UTILIZATION_BAND] low high
+  if {$start < $low || $start > $high} {
+    lappend misses utilization [format "starting utilization %.2f %% outside %s to %s %%" $start $low $high]
+  }
+  set area_max [setting FIG_ENGINE_AREA_MAX]
+  if {$netlist_area > $area_max} {
+    lappend misses engine_area [format "netlist cell area %.1f um2 over %s um2" $netlist_area $area_max]
+  }
+} else {
+  set die_max [setting FIG_TOP_DIE_MAX]
+  if {$die_area > $die_max} {
+    lappend misses top_die [format "die area %.1f um2 over %s um2" $die_area $die_max]
+  }
+}
+set failed 0
+foreach {key text} $misses {
+  if {$key in $pending_keys} {
+    lappend lines "$level target $key: OPEN: $text, listed in signoff/pending"
+  } else {
+    puts "layout figures: FAIL: $level $text, and signoff/pending does not list $key"
+    set failed 1
+  }
+}
+
 set handle [open $figures_path w]
 foreach line $lines {
   puts $handle $line
@@ -241,4 +278,4 @@ foreach line $lines {
 }
 close $handle
 puts "layout figures: wrote $figures_path"
-exit 0
+exit $failed
