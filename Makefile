@@ -41,6 +41,9 @@ export ENGINE_LIB
 # Layout stages
 -include flow/flow.mk
 
+# RTL comparison with a revision
+include tb/compare/compare.mk
+
 # Netlists that the equivalence checks prove, and whether they hold scan chains
 EQUIV_NETLIST_fbc_engine ?= $(BUILD)/fbc_engine/place/fbc_engine.v
 EQUIV_NETLIST_fbc_top ?= $(BUILD)/fbc_top/synth/fbc_top.v
