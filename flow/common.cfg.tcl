@@ -29,6 +29,7 @@ set tap_row_min_width 14.0
 # Placement
 set place_density 0.65
 set tie_separation 2.0
+set kept_port_buffers {}
 set mask_tie_cell TIEHIx1_ASAP7_75t_L
 set mask_pin_pattern {wmask_in*}
 set mask_tie_fanout 16

@@ -22,6 +22,10 @@ set channel_min_width 8.0
 set macro_halo {1.0 1.08}
 
 # Pins
+# The reset port's buffer is kept through the repairs, because setup repair
+# after the tree took it out, with the reset synchronizer as its only load,
+# and sign-off asks for a buffer at every port.
+set kept_port_buffers {rst_n}
 # The resolve stream, clk and rst_n enter on the north edge and the buses to
 # the fabric leave on the south edge, both over the spine.
 set pin_edge top

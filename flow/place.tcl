@@ -65,6 +65,21 @@ repair_tie_fanout -separation $tie_separation
 # The scan ports join the logic only once the chains are stitched.
 buffer_ports
 
+# Keep the buffers of the ports that the settings name
+foreach port $kept_port_buffers {
+  set kept 0
+  foreach iterm [[[[current_block] findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+  if {$kept != 1} {
+    error "port $port drives $kept cells after buffering, not its buffer alone"
+  }
+  puts "port $port keeps its buffer"
+}
+
 # Buffer scan_en and fix slew and load
 estimate_parasitics -placement
 repair_design
