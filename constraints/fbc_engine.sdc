@@ -55,21 +55,27 @@ set outside [at_mean_arrival clk]
 # between its own flop and the engine pin, in either direction.
 set top_share 600
 
+# Time the inputs' hold 2 ps early in the layout
+# The layout times all corners in one session, whose budgets count from one reference register
+# for all of them. At FF that register clocked 1.5 ps later than the one that sign-off picks at FF
+# alone, and sign-off read 3.7 ps of hold where the layout had repaired to 5 ps.
+set input_min [expr {$mode eq "layout" ? -2 : 0}]
+
 # Input beats from the dispatcher
 set_input_delay {*}$outside -max $top_share [get_ports {in_valid in_data in_last in_tile}]
-set_input_delay {*}$outside -min 0 [get_ports {in_valid in_data in_last in_tile}]
+set_input_delay {*}$outside -min $input_min [get_ports {in_valid in_data in_last in_tile}]
 set_output_delay {*}$outside -max $top_share [get_ports in_free]
 set_output_delay {*}$outside -min 0 [get_ports in_free]
 
 # Coded words to the staging writer
 set_input_delay {*}$outside -max $top_share [get_ports {out_sync out_credit}]
-set_input_delay {*}$outside -min 0 [get_ports {out_sync out_credit}]
+set_input_delay {*}$outside -min $input_min [get_ports {out_sync out_credit}]
 set_output_delay {*}$outside -max $top_share [get_ports {out_valid out_data out_last out_tile}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data out_last out_tile}]
 
 # Step table and status
 set_input_delay {*}$outside -max $top_share [get_ports cfg_recip]
-set_input_delay {*}$outside -min 0 [get_ports cfg_recip]
+set_input_delay {*}$outside -min $input_min [get_ports cfg_recip]
 set_output_delay {*}$outside -max $top_share [get_ports stat_busy]
 set_output_delay {*}$outside -min 0 [get_ports stat_busy]
 
@@ -78,11 +84,11 @@ set_output_delay {*}$outside -min 0 [get_ports stat_busy]
 # top flop on clk, so the same port budget bounds the recovery and removal checks at the
 # synchronizer's clear pins.
 set_input_delay {*}$outside -max $top_share [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $input_min [get_ports rst_n]
 
 # Scan chains
 set_input_delay {*}$outside -max $top_share [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_input_delay {*}$outside -min $input_min [get_ports scan_in]
 set_output_delay {*}$outside -max $top_share [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
