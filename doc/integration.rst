@@ -111,6 +111,20 @@ and at the top are at most 1.8 ps optimistic, on the chains through ``u_engine0`
 still came from the layout tool's own extraction and differed from flat timing on sign-off's SPEF
 by up to 13.1 ps, with hold up to 9.2 ps optimistic.
 
+The functional views were compared with the netlists in the same way at every port and clock pin
+at SS and FF (``make func-view-compare``, which also fails beyond 2.0 ps). The engine's views agree
+within 0.6 ps at every port. The top's views are optimistic by up to 1.8 ps at the same chains
+and in the earliest ``clk`` latency, because the engine's clock pin stands for 8 fF of wire
+inside the engine as a lumped capacitance, which delays the clock of the west engines in the
+view by about 2 ps (record "Liberty views against the netlists at every port"). If your scan
+margins are that tight, allow 2 ps more at ``scan_in`` and ``scan_out`` bits 3 to 10. The views are
+pessimistic elsewhere, by up to 10.6 ps at the ``hclk`` outputs, and their minimum pulse width
+at ``clk`` (127.1 ps at SS) is 52 ps wider than the registers need. The top's own timing of
+``clk`` leaves out the engines' register paths, so the view writer raises the minimum period of
+``clk`` in each of the top's views to that of the engine's view of the same corner and mode. In
+release 1.1, which lacked that step, the comparison failed on it: the top's views gave 924.1 ps at
+SS and 500.7 ps at FF, where the engines need 962.5 and 564.9 ps. Both are met at 1.0 GHz.
+
 The whole sign-off runs of the release build ran the DRC deck on 150 of the top's 750 windows and on
 36 of the engine's 169, and did not judge the markers of the rules that the kit's stock blocks also
 break (14 rules at the top, 11 in the engine). The kit has no LVS deck and no antenna rules, so

@@ -25,6 +25,8 @@ report_clock_latency
 
 # Write one corner's timing view
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/abstract/${design}_$corner.lib
+raise_block_periods $results/abstract/${design}_$corner.lib \
+  [lmap block $hardened_blocks {file join $abstract_dir ${block}_$corner.lib}]
 puts "timing view: $results/abstract/${design}_$corner.lib"
 
 # Write the outline and pins once, from the slow session

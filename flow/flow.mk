@@ -222,5 +222,5 @@ check-floorplan-top: $(LAYOUT_BUILD)/fbc_top/place/fbc_top.odb
 include flow/handoff.mk
 include flow/power.mk
 include flow/scan_chains.mk
-include flow/shift_compare.mk
+include flow/view_compare.mk
 include flow/area_census.mk

@@ -86,6 +86,20 @@ proc read_timing_views {} {
   }
 }
 
+# Raise a level's timing view to the minimum clock period of its blocks' views
+# The view times the level's own paths with each block read as its view, so the blocks' own
+# register paths are missing from its minimum period.
+proc raise_block_periods {view block_views} {
+  if {[llength $block_views] == 0} {
+    return
+  }
+  set command [list python3 [file join $::flow_dir .. scripts view_min_period.py] --view $view]
+  foreach block_view $block_views {
+    lappend command --block-view [require_file $block_view]
+  }
+  puts [exec {*}$command]
+}
+
 # Read constraints and wire values
 proc read_constraints {} {
   global platform dont_use_cells clock_wire_layer

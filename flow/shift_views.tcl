@@ -57,4 +57,5 @@ report_clock_latency
 # Write the view
 set view $results/abstract/${design}_shift_$corner.lib
 write_timing_model -library_name ${design}_shift_$corner -cell_name $design $view
+raise_block_periods $view [lmap block $hardened_blocks {file join $abstract_dir ${block}_shift_$corner.lib}]
 puts "timing view: $view"

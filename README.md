@@ -148,6 +148,7 @@ to a folder outside the checkout if you want results kept elsewhere.
 | `make handoff` | the hand-off of both levels in `build/handoff`: database, DEF, GDS, abstract LEF, Liberty of functional mode at three corners and of shift mode at SS and FF, netlist, SPEF at three corners, the constraints of both modes, the scan chain lists, the bump map, the timing reports of both modes and a manifest checked against the integration guide |
 | `make scan-chains`, `make shift-views`, `make scan-shift-swapped` | the chain lists and the shift-mode views alone, and the scan shift on a chain list with two flops exchanged, which must fail |
 | `make shift-view-compare`, `make shift-view-compare-wrong-corner` | the shift views against the netlists at the scan ports of each level at SS and FF, and the engine's SS view against its FF netlist, which must fail |
+| `make func-view-compare`, `make func-view-compare-edited` | the functional views against the netlists at every port and clock pin of each level at SS and FF, and the engine's SS view with one setup arc lowered by 10 ps, which must fail there alone |
 | `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own; 60 minutes on 15 cores |
 | `make equiv-engine` | proof of the last engine netlist against the RTL |
 | `make early` | `signoff run --early` on both levels |
