@@ -3,7 +3,7 @@
 GRID_RECORD := flow/grid_digest.toml
 
 # Runs whose grid met the IR margin, as level=run:layout commit
-GRID_RUNS ?= fbc_engine=23:5bbd364 fbc_top=24:5bbd364
+GRID_RUNS ?= fbc_engine=34:bef089d fbc_top=35:bef089d
 
 # Hold the grid's inputs to those of the recorded runs
 # GRID_COMMIT=REV checks a commit instead of the working tree.
