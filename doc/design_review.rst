@@ -128,3 +128,185 @@ run records, and this table claims none of them.
      - Engine e's periods start at common count 8m + 2e, so every engine drains after group
        times 2, 10, ..., 122 of each block.
      - ``+test=engine_order``; ``+test=backpressure``
+
+Area recovery of release 1.2
+============================
+
+Release 1.1 placed 157,277 cells, and its engine's netlist cell area of 5,268.3 um2 set an
+outline of 14,540 um2 and a top die of 72,470 um2. Release 1.2 recovers area where cells serve no
+need of the function, the clock or the timing, with the function, the ports, the coded bytes and
+``NUM_STEPS`` = 3 unchanged. Its targets are an engine netlist of 4,741 um2 or less, a top die of
+68,800 um2 or less and 141,000 placed cells or fewer. The census of release 1.1 (run record "Area
+census") showed where the area lies: half the engine's netlist area is flops, the register files'
+write masks took 640 tie cells an engine, and 2,143 buffers at the top came from repair against
+crosstalk on nets into and over the engines.
+
+The plan below gives each change with its cause, what it saved in synthesis or layout, the target
+it serves, its risk and its check. Saved figures are for one engine unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 10 20 18
+
+   * - Id
+     - Change and cause
+     - Saves
+     - Serves
+     - Risk
+     - Check
+   * - A1
+     - The coder registers the plane word of each bank read, not the outputs of all four plane
+       memories, since it uses one word of each read.
+     - 104 flops
+     - outline, cells
+     - read data meets a 4:1 multiplexer before its register
+     - coder unit regression; bench; mutants; RTL comparison
+   * - A2
+     - The coefficient writer registers 13 bits of each coefficient and sign-extends after the
+       register, since every coefficient stays within 4,095.
+     - 48 flops
+     - outline, cells
+     - none functional
+     - engine front regression (words against the model)
+   * - A3
+     - The coefficient writer takes level 2's column 3 from the level 2 outputs, which change
+       only in the cycle before the next column is announced, by when every pending word is
+       written.
+     - 208 flops
+     - outline, cells
+     - a level 2 schedule change would corrupt LL2 to HH2 words
+     - check "level 2 words overwritten before they were written"; engine front regression
+   * - A4
+     - Both wavelet levels read the vertical stage's high row from the lower detail register,
+       which holds until the horizontal stage reads it, in place of a copy.
+     - 128 flops
+     - outline, cells
+     - the slot spacing (2 and 3 cycles) must hold
+     - engine front regression; RTL comparison
+   * - A5
+     - Level 1 drives HL, HH and the LL1 write data from the horizontal stage, whose registers
+       hold through the ``coef_valid`` cycle in which they are read, in place of copies.
+     - 132 flops
+     - outline, cells
+     - a reader of HL or HH after that cycle would see the next column
+     - engine front regression; RTL comparison
+   * - A6
+     - Synthesis at high effort, with unknown values kept step by step.
+     - 30 um2
+     - outline
+     - three times the synthesis time
+     - equivalence in CI and sign-off
+   * - A7
+     - Level 1 transforms window rows 1 to 4 straight from the memories, which hold the slot's
+       first words until the next slot's reads, and captures row 0 only.
+     - 192 flops
+     - outline, cells
+     - the memory's output must hold while it is not read; read data now meets the transform in
+       the same cycle
+     - engine front regression; RTL comparison; layout timing
+   * - A8
+     - Level 2 predicts one cycle earlier, with the phase 2 even word and the phase 1 odd word
+       straight from the memories, and the update reads the phase 1 even word in place of a
+       centre copy.
+     - 132 flops
+     - outline, cells
+     - as A7
+     - as A7
+   * - A9
+     - The rate controller's zero candidate length is a constant, not a register.
+     - 8 flops
+     - outline
+     - none
+     - coder unit regression; RTL comparison
+   * - A10
+     - The output FIFO reads the second word of a pair from its slot in the cycle after the pop,
+       in place of a 128-bit copy. A push never meets a full FIFO, because the rate controller
+       leaves at most 16 complete words with the packer's, counting the next group's.
+     - 128 flops
+     - outline, cells
+     - a push into eight held pairs would overwrite the word being sent
+     - overflow check now fails on any push into a full FIFO; coder unit probe; bench
+   * - B1
+     - Layout shares one tie cell among 16 write mask pins of a memory, where repair gave each
+       pin its own.
+     - 600 cells
+     - cells
+     - tie cell fan-out
+     - sign-off's electrical check
+   * - B2
+     - The engine's register files are clocked from the root of the tree, about 60 ps ahead of
+       the registers at FF, so that their 50 ps hold needs no cells.
+     - 687 cells
+     - cells
+     - setup into the memories, hold out of them, skew of the registers that share tree buffers
+     - sign-off's slack and clocks checks
+   * - B3
+     - The layout tool's repair against crosstalk is turned off, since sign-off times none.
+     - 2,069 cells at the top
+     - cells
+     - slower edges on nets over the engines
+     - sign-off's slack, electrical and clocks checks
+   * - B4
+     - The top's spine is sized by query to its memory pair, their channel and their halos, in
+       place of a fixed 48.0 um.
+     - 2.5 um of width
+     - outline
+     - routing of the engines' outputs past the memories
+     - router markers; sign-off's routing check
+   * - \-
+     - Judged and not done: the output FIFO's storage (F and T enter Lim(g)); the quantizer's two
+       delay stages before the decision, which arrives two cycles after the lengths; the packer's
+       stages, whose removal would move the FIFO's pushes; the staging memories clocked ahead
+       (fed from the root they needed hold cells on their outputs, fed four stages up they moved
+       the top's registers by 9 ps); removing the logic of the survivors engine 104, top 26, top
+       28 and top 106, a few gates each, whose proof rests on the schedule alone.
+     - \-
+     - \-
+     - \-
+     - \-
+
+The plan was then reviewed against the specification and the interface, for a change that alters
+what a port sees or breaks a bound. The review worked the slot schedules of both wavelet levels,
+the writer's write slots and the flush slot cycle by cycle, and compared the changed RTL with
+release 1.1's in the same testbench at every port, memory write and group, in every bench run,
+with no difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 33 9 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - V1
+     - Tie repair's fan-out option does nothing in the layout tool: a tie cell driving 40 loads
+       came out as 40 tie cells, so B1 as first drafted saved no cell.
+     - medium
+     - The mask pins' tie nets are made by the placement script and kept from repair.
+     - placement log ("memory write masks: 40 shared tie cells"); sign-off's electrical check
+   * - V2
+     - Clocking the register files one level ahead was tried in release 1.0 and left 17 clock
+       pins over the 60 ps slew limit.
+     - medium
+     - B2 feeds each memory's own buffers from feeders on the root net and keeps a copy where
+       registers share the buffer, which left no sink over the limit.
+     - sign-off's clocks check
+   * - V3
+     - The first draft (A1 to A6, B1, B2) reached neither the area target nor the cell target.
+     - medium
+     - A7 to A10, B3 and B4 were added. The top die and the cell count now meet their targets,
+       and the engine's netlist area stays open in ``signoff/pending``.
+     - ``make figures``; sign-off's placement check
+   * - V4
+     - An assertion added with A3 fired on the same fault as the existing check and was never
+       seen failing on its own.
+     - low
+     - Dropped. The existing check guards A3.
+     - engine front regression probes
+   * - V5
+     - The testbench guide's survivor table named mutants of the old draw.
+     - low
+     - Refreshed from the draw of the release 1.2 RTL.
+     - sign-off's mutant check

@@ -521,7 +521,9 @@ Clock        func mode   shift mode       Use
 The two clocks are asynchronous. The top's clock tree drives the spine's registers and the four
 engine clock pins, and delays the register branches to match the engine pin arrival plus the
 engine's own insertion delay, which the engine's timing view gives. The staging memories hang
-on the register tree.
+on the register tree. Inside an engine the register files' clock buffers are fed from the root of
+the tree, about 60 ps ahead of the registers at FF and 110 ps at SS, so that the tree and not
+hold cells meets their 50 ps input hold.
 
 Resets
 ------
@@ -626,8 +628,11 @@ setup uncertainty, and hold is also checked at the fast corner with 8 ps. This l
 900 ps of cell and wire delay for a register-to-register path. ``hclk`` is timed at 2,500 ps
 with 75 ps of setup uncertainty.
 
-Memory read data goes straight into a flop. Memory inputs come from flops through at most
-400 ps of logic. The memory models have typical-only timing views, so their delays take a 10 %
+Memory read data reaches a flop straight or through one step of logic: the colour transform in
+wavelet level 1, the vertical predict in level 2 and a 4:1 multiplexer in the coder. A memory
+holds its read word until its next read, so level 1 transforms the words of a slot's first read
+one cycle later, together with the word of its second read, and level 2 takes its last two words
+of a slot straight from the memories. Memory inputs come from flops through at most 400 ps of logic. The memory models have typical-only timing views, so their delays take a 10 %
 derate each way and figures that rest on them are estimates.
 
 Every engine data port is registered on both sides, and ``rst_n`` enters the engine's reset
@@ -654,110 +659,147 @@ The requirement plans about 108,000 cells for four engines and the top. The firs
 that figure by unit before any RTL existed. The table below replaces it with the cells that
 synthesis and layout give at ``NUM_STEPS`` = 3, its least value, so that the plan matches the
 design that is built. Placed cells exclude fill, decap and taps, as the sign-off placement check
-counts them. The synthesized figures come from the netlists of commit 4cbdadb, which later
-commits leave unchanged, and the placed figures from layout runs 23 and 24 of the run records,
-the layouts of release 1.1.
+counts them. The figures come from the netlists and layouts of release 1.2 (layout runs 31 and 32
+of the run records), and the release 1.1 figures stand beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 12 10 34
+   :widths: 30 9 11 11 11 11 17
 
    * - Unit
      - First plan
-     - Synthesized
-     - Placed
-     - Reason for the difference
+     - Synthesized 1.1
+     - Synthesized 1.2
+     - Placed 1.1
+     - Placed 1.2
+     - Reason for the difference from the plan
    * - Quantizer, 3 candidates
      - 10,000
      - 6,479
+     - 6,262
      - 6,451
+     - 6,229
      - one candidate fewer than the plan's four
    * - Wavelet, both levels, with the colour transform
      - 4,500
      - 9,030
+     - 7,823
      - 9,049
+     - 7,843
      - two pixel lanes with their own lifting steps, to reach 2 pixels a cycle
    * - Packer and output FIFO
      - 4,000
      - 7,132
+     - 6,946
      - 7,134
-     - the output FIFO holds 16 words of 128 bits (2,380 flops), which the rate controller's
+     - 6,937
+     - the output FIFO holds 16 words of 128 bits (2,252 flops), which the rate controller's
        bounds need
    * - Buffers and coefficient writer
      - 2,500
      - 4,004
+     - 3,343
      - 4,684
-     - the coefficient writer assembles 64-bit words from both levels (1,550 flops)
+     - 3,380
+     - the coefficient writer assembles 64-bit words from both levels (1,294 flops)
    * - Rate controller, coder and engine control
      - 3,000
      - 5,003
+     - 5,211
      - 5,027
+     - 5,207
      - group scheduling, plane addressing and the engine's stream control
    * - Clock tree, port and repair buffers
      - \-
      - \-
+     - \-
      - 2,951
+     - 2,731
      - added by layout
    * - Hold cells
      - \-
      - \-
+     - \-
      - 1,303
-     - the memories' inputs with their 50 ps hold at every corner (653) and register data from
-       logic (546)
+     - 621
+     - register data from logic (590); the memories are clocked ahead of the registers, so
+       their inputs need none
    * - **Engine**
      - **24,000**
      - **31,648**
+     - **29,585**
      - **36,599**
+     - **32,948**
      -
    * - AXI write master
      - 2,500
      - 1,851
+     - 1,839
      - 1,813
+     - 1,804
      -
    * - Staging writer and memory control
      - 3,500
      - 1,498
+     - 1,503
      - 1,478
+     - 1,476
      -
    * - Dispatcher and broadcast
      - 2,500
      - 392
      - 392
+     - 392
+     - 391
      -
    * - AHB-Lite registers, crossings, configuration copy and top control
      - 3,500
      - 1,473
+     - 1,446
      - 1,570
+     - 1,480
      -
    * - Clock tree, port and repair buffers
      - \-
      - \-
+     - \-
      - 4,697
+     - 2,024
      - buffers on the long wires between the spine and the engines' pins
    * - Hold cells
      - \-
      - \-
+     - \-
      - 931
-     - register data from logic (548), the staging memories' inputs (216) and logic (157)
+     - 746
+     - register data from logic (446), the staging memories' inputs (182) and logic (102)
    * - **Top**
      - **12,000**
      - **5,214**
+     - **5,180**
      - **10,881**
+     - **7,921**
      -
    * - **Four engines and the top**
      - **108,000**
      - **131,806**
+     - **123,520**
      - **157,277**
+     - **139,713**
      -
 
 Hold is repaired with a 2 ps margin after the clock tree, and an ECO stage on the extracted
-wires pads only the endpoints that still miss. Logic that timing repair rebuilds at the top (58
-cells) loses its unit's name and is counted with the top control.
+wires pads only the endpoints that still miss. Logic that synthesis moves across module borders
+is counted with the engine or top control, and so is logic that timing repair rebuilds at the top.
 
-The placed total misses the requirement's 108,000 by 46 %. Neither the function nor the layout
-is padded or cut to reach it. The overrun lies in units that the first plan sized too small for
-the throughput, not in the quantizer, which is already at its least size. The design has 42
-memories.
+Release 1.2 took 6,964 cells out of the engines' netlists and 17,564 out of the placed total
+(record "Area recovery of release 1.2"). Registers that held copies or constant bits, words that
+the memories hold until their next read, synthesis at high effort, shared tie cells, register
+files clocked ahead of the registers and a top without repair against crosstalk each gave part
+of it. The placed total still misses the requirement's 108,000 by 29 %. Neither the function nor
+the layout is padded or cut to reach it. The rest lies in units that the first plan sized too
+small for the throughput, above all the output FIFO's 2,048 bits and the two-lane wavelet. The
+design has 42 memories.
 
 Verification
 ============
@@ -807,18 +849,22 @@ The RTL is frozen at the first full pass, with ``NUM_STEPS`` = 3 and ``CODER_LAG
 then on an RTL change needs a reason from a sign-off report, a review finding or a failing test,
 and that reason goes with the change.
 
-The first full pass gives these figures for the outline, with each engine at 56 % starting
-utilization:
+The first full pass gave an engine of 120.5 x 120.7 um at 55.9 % starting utilization and a top
+die of 291.1 x 248.9 um (72,470 um2), from the layouts of commit 4cd9be4. Release 1.2 changed the
+RTL to recover area, and the RTL is frozen again at its last change, commit 2c388b0. Its outline,
+with each engine at 56 % starting utilization:
 
 ======================================= =====================
 Figure                                  Value
 ======================================= =====================
-Engine die                              120.5 x 120.7 um
-Engine starting utilization             55.9 %
-Top die                                 291.1 x 248.9 um
-Top die area (``die_area_um2``)         72,470 um2
-Channel between north and south engines 5.36 um
+Engine die                              117.45 x 117.45 um
+Engine die area                         13,795 um2
+Engine starting utilization             55.99 %
+Spine width                             45.468 um
+Top die                                 282.528 x 242.460 um
+Top die area (``die_area_um2``)         68,502 um2
+Channel between north and south engines 5.33 um
 ======================================= =====================
 
 The figures come from the whole sign-off runs and ``make figures`` on the layouts of commit
-4cd9be4. The vector sets must be regenerated if ``NUM_STEPS`` ever changes.
+a16de99, whose outline later commits keep. The vector sets must be regenerated if ``NUM_STEPS`` ever changes.

@@ -37,6 +37,16 @@ Run Level      Commit     Stage     WNS (ps) TNS     Hold   Overflow DRC   Cells
 23  fbc_engine 5bbd364    final     +37.5    0       +5.1   0        0     36,599     14,024
 24  fbc_top    5bbd364    final     +75.9    0       +5.0   0        0     10,881     71,308
 25  fbc_engine 5bbd364 s  final     +41.1    0       +5.1   0        0     36,131     14,024
+26  fbc_engine 5bbd364 w  final     +38.9    0       +5.1   0        0     35,913     14,024
+27  fbc_engine dd0b109 w  final     +34.2    0       +5.1   0        0     33,774     13,392
+28  fbc_top    dd0b109 w  final     +68.3    0       +5.2   0        0     8,075      68,444
+29  fbc_engine 2c388b0 w  final     +40.2    0       +5.2   0        0     32,948     13,292
+30  fbc_top    2c388b0 w  final     +59.0    0       +5.1   0        0     7,921      67,372
+31  fbc_engine a16de99    final     +40.2    0       +5.2   0        0     32,948     13,292
+32  fbc_top    a16de99    final     +59.0    0       +5.1   0        0     7,921      67,372
+33  fbc_top    51484fd w  final     +130.1   0       +5.1   0        0     7,900      67,372
+34  fbc_engine bef089d    final     +35.2    0       +5.1   0        0     32,951     13,292
+35  fbc_top    bef089d    final     +127.5   0       +5.3   0        0     7,917      67,372
 === ========== ========== ========= ======== ======= ====== ======== ===== ========== ===========
 
 Cells are placed cells without fill, decap and taps, as the sign-off placement check counts them.
@@ -55,6 +65,18 @@ on commits d801d78 and 35c4378, none of which the history holds: their changes s
 same content, in commits cf87cee to 5bbd364. The release build of commit 5bbd364 rebuilt runs 23
 and 24 with the DEF digests that the grid record holds, and run 25 was built again on it (record
 "Release 1.1 build"), so the table names that commit.
+
+Runs 26 to 32 are those of release 1.2 (record "Area recovery of release 1.2"). Run 26 is the
+release 1.1 engine with its register files clocked from the root of the tree, built from the
+working tree on commit 5bbd364 with 4 layout threads. Runs 27 and 28 were built from the working
+tree on commit 1a0ec3d with the RTL of commit dd0b109, shared mask tie cells and the repair against
+crosstalk turned off, and runs 29 and 30 from the working tree on commit 2c388b0 with the flow
+that commits 2ed7145 to b7aed8a hold. Runs 31 and 32 are ``make signoff`` of commit a16de99 in a
+clean checkout, whose DEF files equal those of runs 29 and 30. Their sign-off failed on two
+items: the top's ``rst_n`` had lost its buffer, and the engine's hold at FF was +3.7 ps at an
+input. Run 33 is the top with the reset port's buffer kept, on the engine of run 31, built from
+the working tree on commit 51484fd. Runs 34 and 35 are the layouts of commit bef089d, which keeps
+that buffer and times the engine's inputs' hold 2 ps early in the layout.
 
 Records
 -------
@@ -76,6 +98,9 @@ Records
 * Extraction and slack correlation: the separate record ``correlation.rst`` (runs 17 to 24)
 * ECO stage and hold repair on extracted wires: the separate record ``eco.rst`` (runs 19 to 25)
 * Timing views of shift mode: the separate record ``shift_views.rst`` (runs 17 and 18)
+* Area census of both levels: the separate record ``area_census.rst`` (runs 23, 24, 31 and 32)
+* `Area recovery of release 1.2`_ (runs 26 to 35)
+* Liberty views against the netlists at every port: the separate record ``view_compare.rst``
 
 Trial placement and the candidate count
 ---------------------------------------
@@ -644,3 +669,79 @@ mode"), with an empty build folder and an empty home folder. It exited with stat
 and ``runs/signoff.csv`` unchanged, the layouts again had the DEF digests of the grid record, and
 every check of the project's own passed, the shift view comparison among them with the same
 tables as on the release build.
+
+Area recovery of release 1.2
+----------------------------
+
+Release 1.1 placed 157,277 cells, and its engine's netlist of 5,268.3 um2 set an engine outline of
+14,540 um2 and a top die of 72,470 um2. Release 1.2 set three targets: an engine netlist of
+4,741 um2 or less (10 % below), a top die of 68,800 um2 or less, and 141,000 placed cells or
+fewer. The census of release 1.1 (``area_census.rst``) found half of the engine's netlist area in
+flops, 640 tie cells an engine on the register files' write masks and 2,143 buffers that the
+top's route stage added against crosstalk. The plan and its review are in the design review table,
+section "Area recovery of release 1.2". Every RTL change below has the size record (specification,
+section "Size") and the ``placed_cells`` row of ``signoff/pending`` as its reason.
+
+**Engine netlist.** Three recoveries took the netlist from 5,268.3 to 4,872.4 um2, 7.5 %. Each RTL
+step passed the engine front and coder unit regressions and sign-off's bench and mutants at both
+levels, and the last RTL matched release 1.1's at every port, memory write and coder group in all
+ten bench runs (``make rtl-compare``).
+
+========================================================== ======= ====== ==========
+Step (commit)                                              Cells   Flops  Area (um2)
+========================================================== ======= ====== ==========
+Release 1.1                                                31,648  9,502  5,268.3
+Registers that held copies or constant bits (8eba6ef)      30,713  8,882  5,063.4
+Synthesis at high effort (1a0ec3d)                         30,271  8,882  5,033.0
+Window words straight from the memories (dd0b109)          29,679  8,544  4,912.0
+Output FIFO's second word from its slot (2c388b0)          29,585  8,416  4,872.4
+========================================================== ======= ====== ==========
+
+The target of 4,741 um2 is missed by 131.4 um2 and stays open in ``signoff/pending``. What is left
+are flops that the function needs: the output FIFO's 2,048 bits (F and T enter Lim(g)), the
+quantizer's stages before the rate controller's decision, the packer's window and the coefficient
+writer's held columns. On the RTL of commit 8eba6ef, synthesis without its policy of keeping every
+register dropped a further 163 constant or duplicated bits (about 40 um2), which the sign-off RTL
+check could then not follow. Four tries of synthesis from other seeds gave the same area.
+
+**Layout.** The register files' write masks now share one tie cell among 16 pins (2ed7145), the
+engine's register files are clocked from the root of the tree, about 60 ps ahead of the registers
+at FF, so that their 50 ps hold needs no cells (684f824), the layout tool's repair against
+crosstalk is off (e5ef91c), and the top's spine is sized by query to its memory pair (b7aed8a).
+Run 26 tried the clock lead on the release 1.1 engine: hold cells 1,303 to 616, none at the
+memories, placed cells 36,599 to 35,913, sign-off's setup +38.9 ps and hold +5.1 ps. Run 28
+showed the crosstalk repair's share at the top: 74 buffers in the route stage instead of 2,143,
+and 8,075 placed cells.
+
+Two sign-off items failed on the first clean build of the new flow (runs 31 and 32):
+
+* The top's electrical check: "1 ports meet logic with no buffer or pad between: rst_n". With the
+  crosstalk repair off, setup repair after the tree removed the buffer of ``rst_n``, whose only
+  loads are the reset synchronizer's flops. The placement now keeps the buffer of each port that
+  ``kept_port_buffers`` names (51484fd). A first try with the tool's own option to keep every
+  port buffer moved the input buffers to their pins and stopped the route stage at its hold floor
+  (-20.6 ps into the staging memories), and was dropped.
+* The engine's hold at FF, +3.7 ps from ``out_credit`` to ``out_credit_q``, under the 5 ps closure
+  margin, where the flow read +5.15 ps. The port budgets count from the register that
+  ``at_mean_arrival`` picks. The layout's session with three corners picked one that clocks
+  1.5 ps later at FF than sign-off's pick at FF alone. In the layout's mode the engine's inputs now
+  have a minimum delay of -2 ps (bef089d). Run 34's sign-off read +5.07 ps, on a scan link.
+
+========================== ============ ============ ============ ============
+Figure                     Release 1.1  Run 31, 32   Run 34, 35   Target
+========================== ============ ============ ============ ============
+Engine netlist (um2)       5,268.3      4,872.4      4,872.4      4,741
+Engine die (um2)           14,540       13,795       13,795       \-
+Top die (um2)              72,470       68,502       68,502       68,800
+Placed cells, engine       36,599       32,948       32,951       \-
+Placed cells, top          10,881       7,921        7,917        \-
+Placed cells, chip         157,277      139,713      139,721      141,000
+Hold cells, engine / top   1,303 / 931  621 / 746    \-           \-
+Engine setup / hold (ps)   +37.7 / +5.0 +40.3 / +3.7 +35.3 / +5.1 +30 / +5
+Top setup / hold (ps)      +75.9 / +5.1 +59.4 / +5.1 \-           +30 / +5
+Engine power (mW)          32.89        31.73        \-           \-
+Top power (mW)             145.55       139.71       \-           \-
+========================== ============ ============ ============ ============
+
+The setup and hold figures are sign-off's. Power is sign-off's at the workload's activity. Runs
+34 and 35 are rebuilt by the release build, whose record gives their remaining figures.

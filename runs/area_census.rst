@@ -117,6 +117,75 @@ At the top, design repair gives 369.1 um2, of which the 2,272 ``load_slew`` buff
 249.8 um2. Most of them were added in the route stage. Layout removed 57 logic cells of the
 netlist, and timing repair added 58 ``remap`` cells and 86 ``rebuffer`` cells.
 
+Release 1.2
+-----------
+
+The same census of the release 1.2 layouts (runs 31 and 32, commit a16de99) shows where the
+recovery of the record "Area recovery of release 1.2" (``README.rst``) took its cells. The engine's
+netlist lost 958 flops and 395.9 um2 (7.5 %). Layout added 1,108 fewer cells, most of them hold
+cells at the memories, tie cells and design repair. At the top the route stage no longer buffers
+nets over the engines against crosstalk, which took design repair from 3,822 to 1,119 cells.
+
+==================================== ========== ========== ============ ============
+Engine unit                          Synth. um2 Synth. um2 Routed cells Routed cells
+                                     1.1        1.2        1.1          1.2
+==================================== ========== ========== ============ ============
+Quantizer                                 958.9      936.3        6,451        6,229
+Packer                                    466.4      462.9        3,131        3,071
+Output FIFO                               912.3      873.0        4,003        3,866
+Rate controller                           164.6      150.8        1,129        1,003
+Coder                                     403.4      377.1        3,105        2,985
+Wavelet level 1 and colour transform      947.9      786.8        5,849        4,924
+Wavelet level 2                           576.5      518.0        3,200        2,919
+Coefficient writer                        581.7      500.5        2,803        2,445
+Input buffer                               17.9       17.9           91           90
+Register file wrappers                    104.0       82.9        1,790          845
+Engine control                            134.4      166.3          793        1,219
+Added by layout, no unit prefix             0.0        0.0        4,254        3,352
+------------------------------------ ---------- ---------- ------------ ------------
+Total                                   5,268.3    4,872.4       36,599       32,948
+==================================== ========== ========== ============ ============
+
+===================== ============ ============ ============ ============
+Engine class          Synth. cells Synth. cells Routed cells Routed cells
+                      1.1          1.2          1.1          1.2
+===================== ============ ============ ============ ============
+Flops (scan flops)           9,502        8,416        9,500        8,414
+Clock gates                    247          215          247          215
+Multiplexers                 4,777        4,825        4,777        4,825
+Arithmetic                   3,303        3,270        3,303        3,270
+Other logic                  7,138        6,728        7,138        6,728
+Buffers and inverters        6,679        6,129        6,639        6,049
+Tie cells from layout            0            0          739          133
+Port buffers                     0            0          459          459
+Clock tree                       0            0        1,077        1,053
+Design repair                    0            0        1,415        1,027
+Timing repair                    0            0            0          152
+Hold cells                       0            0        1,303          621
+===================== ============ ============ ============ ============
+
+The register file wrappers lost the tie cells of their write masks, which now share a cell among
+16 pins. Engine control grew by 441 cells, because synthesis optimizes across the module borders
+and counts logic that it moved out of the units at the engine's own level.
+
+=============================== ========== ========== ============ ============
+Top unit                        Synth. um2 Synth. um2 Routed cells Routed cells
+                                1.1        1.2        1.1          1.2
+=============================== ========== ========== ============ ============
+AXI write master                     369.0      367.8        1,813        1,804
+Staging writer                       274.3      274.6        1,478        1,476
+Dispatcher                            96.5       96.2          392          391
+Registers                             60.9       60.4          344          340
+Crossings                             51.7       51.0          355          336
+Top control                           50.3       49.9          813          804
+Added by layout, no unit prefix        0.0        0.0        5,686        2,770
+------------------------------- ---------- ---------- ------------ ------------
+Total                                902.7      900.0       10,881        7,921
+=============================== ========== ========== ============ ============
+
+Of the top's cells that layout added, design repair went from 3,822 to 1,119, hold cells from 931
+to 746 and port buffers from 557 to 566.
+
 Counted apart
 -------------
 
