@@ -685,7 +685,10 @@ section "Size") and the ``placed_cells`` row of ``signoff/pending`` as its reaso
 **Engine netlist.** Three recoveries took the netlist from 5,268.3 to 4,872.4 um2, 7.5 %. Each RTL
 step passed the engine front and coder unit regressions and sign-off's bench and mutants at both
 levels, and the last RTL matched release 1.1's at every port, memory write and coder group in all
-ten bench runs (``make rtl-compare``).
+ten bench runs (``make rtl-compare``). The mutant check caught 26 of 30 and 19 of 20 at the engine
+after each step, and 28 of 30 and 18 of 20 at the top after the first, but 27 of 30 after the
+second and the last, with the survivors that the testbench guide lists. The commit messages of
+dd0b109 and 2c388b0 give 28 of 30 for the top, which is wrong, and the runs' own reports hold 27.
 
 ========================================================== ======= ====== ==========
 Step (commit)                                              Cells   Flops  Area (um2)
