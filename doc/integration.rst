@@ -12,8 +12,8 @@ the staging memories, the write master and the registers at its south end.
 
 The function, the coded format, the ports and the registers are defined in "Florissant-FBC
 specification" and "Florissant-FBC interface", and this guide refers to their sections. Unless a
-figure says otherwise, it comes from the build of release 1.1: ``make signoff`` in a clean
-checkout of commit 5bbd364, whose layouts equal the engine's run 23 and the top's run 24 (the run
+figure says otherwise, it comes from the build of release 1.2: ``make signoff`` in a clean
+checkout of commit c7a20cf, whose layouts equal the engine's run 34 and the top's run 35 (the run
 table in "Runs"), with the whole sign-off runs and ``make figures`` in it.
 
 Views
@@ -105,44 +105,48 @@ their clock-to-output arcs, so you apply your cell derates to the block, as the 
 constraints do to the engine. The record "Timing views of shift mode" shows this at the scan
 ports, where the functional and shift views hold the same arcs. The views are timed on the final
 stage's extraction, which is made as sign-off's is and equals the handed-off SPEF. On the release
-1.1 layouts the shift views agree with the netlists at the scan ports within 0.5 ps at the engine,
-and at the top are at most 1.8 ps optimistic, on the chains through ``u_engine0`` and
-``u_engine1`` (``make shift-view-compare``, which fails beyond 2.0 ps). The views of release 1.0
-still came from the layout tool's own extraction and differed from flat timing on sign-off's SPEF
-by up to 13.1 ps, with hold up to 9.2 ps optimistic.
+1.2 layouts the shift views agree with the netlists at the scan ports within 0.5 ps at the engine.
+At the top they are up to 2.9 ps optimistic at SS and 2.1 ps at FF, on chains 3 to 10 through
+``u_engine0`` and ``u_engine1``, so ``make shift-view-compare``, which fails beyond 2.0 ps, fails
+on them (release 1.1: 1.8 ps). The views of release 1.0 still came from the layout tool's own
+extraction and differed from flat timing on sign-off's SPEF by up to 13.1 ps, with hold up to
+9.2 ps optimistic.
 
 The functional views were compared with the netlists in the same way at every port and clock pin
 at SS and FF (``make func-view-compare``, which also fails beyond 2.0 ps). The engine's views agree
-within 0.6 ps at every port. The top's views are optimistic by up to 1.8 ps at the same chains
-and in the earliest ``clk`` latency, because the engine's clock pin stands for 8 fF of wire
-inside the engine as a lumped capacitance, which delays the clock of the west engines in the
-view by about 2 ps (record "Liberty views against the netlists at every port"). If your scan
-margins are that tight, allow 2 ps more at ``scan_in`` and ``scan_out`` bits 3 to 10. The views are
-pessimistic elsewhere, by up to 10.6 ps at the ``hclk`` outputs, and their minimum pulse width
-at ``clk`` (127.1 ps at SS) is 52 ps wider than the registers need. The top's own timing of
-``clk`` leaves out the engines' register paths, so the view writer raises the minimum period of
-``clk`` in each of the top's views to that of the engine's view of the same corner and mode. In
-release 1.1, which lacked that step, the comparison failed on it: the top's views gave 924.1 ps at
-SS and 500.7 ps at FF, where the engines need 962.5 and 564.9 ps. Both are met at 1.0 GHz.
+within 0.5 ps at every port. The top's views are optimistic by up to 2.9 ps at SS on the same
+chains and by 2.5 ps in the earliest ``clk`` latency, so this comparison fails too, and the item
+is open (see `Open items and deviations`_). The cause is the engine's clock pin, which stands for
+8.4 fF of wire inside the engine as a lumped capacitance and so makes the clock of the west
+engines in the view about 2.5 ps late (record "Liberty views against the netlists at every
+port"). If your scan margins are that tight, allow 3 ps more at ``scan_in`` and ``scan_out`` bits 3
+to 10. The views are pessimistic elsewhere, by up to 13.2 ps at the hold of ``axi_bvalid`` and
+11.0 ps at the ``hclk`` outputs, and their minimum pulse width at ``clk`` (125.7 ps at SS) is
+52 ps wider than the registers need. The top's own timing of ``clk`` leaves out the engines'
+register paths, so the view writer raises the minimum period of ``clk`` in each of the top's views
+to that of the engine's view of the same corner and mode, 964.8 ps at SS, 699.7 ps at TT and
+585.5 ps at FF, which 1.0 GHz meets. Release 1.1 lacked that step, and its top's views gave only
+924.1 ps at SS and 500.7 ps at FF.
 
-The whole sign-off runs of the release build ran the DRC deck on 150 of the top's 750 windows and on
-36 of the engine's 169, and did not judge the markers of the rules that the kit's stock blocks also
-break (14 rules at the top, 11 in the engine). The kit has no LVS deck and no antenna rules, so
+The whole sign-off runs of the release build ran the DRC deck on 145 of the top's 725 windows and on
+36 of the engine's 144, and did not judge the markers of the rules that the kit's stock blocks also
+break (16 rules at the top, 11 in the engine). The kit has no LVS deck and no antenna rules, so
 LVS traced the metal and vias of the GDS to the cells' pins and took each memory as its LEF pins.
 Run your chip's full DRC, LVS and antenna checks over the block.
 
 Outline and pins
 ================
 
-``fbc_top`` is 291.114 by 248.940 um (72,470 um2), with its origin at the lower left corner. All
-signal pins lie on the north and south edges over the spine, which runs from x = 121.554 to
-169.560 um between the engine columns. The resolve stream, ``clk`` and ``rst_n`` enter on the
-north edge, and everything else leaves on the south edge. Pins on M5 are 0.024 um wide and
-0.084 um deep, and pins on M7 are 0.032 by 0.069 um, each at the die edge. Signals inside use M1
-to M7, and M8 and M9 carry power only. The abstract obstructs M1 to M9 over the whole outline, so
-no chip wire may cross the block.
+``fbc_top`` is 282.528 by 242.460 um (68,502 um2), with its origin at the lower left corner. All
+signal pins lie on the north and south edges over the spine, which runs from x = 118.530 to
+163.998 um between the engine columns. The spine is 45.468 um wide, which the floorplan takes
+from the two staging memories with their channel and halos. The resolve stream, ``clk`` and
+``rst_n`` enter on the north edge, and everything else leaves on the south edge. Pins on M5 are
+0.024 um wide and 0.084 um deep, and pins on M7 are 0.032 by 0.069 um, each at the die edge.
+Signals inside use M1 to M7, and M8 and M9 carry power only. The abstract obstructs M1 to M9 over
+the whole outline, so no chip wire may cross the block.
 
-Pins of run 24, with positions as the x of the pin centre (the same as in run 18):
+Pins of run 35, with positions as the x of the pin centre:
 
 .. list-table::
    :header-rows: 1
@@ -155,54 +159,54 @@ Pins of run 24, with positions as the x of the pin centre (the same as in run 18
    * - ``rs_data`` (256 bits, in bit order)
      - north
      - M5
-     - 121.644 to 169.500
+     - 118.620 to 163.932
    * - ``rs_valid``, ``rs_ready``, ``rs_last``, ``rs_tile``
      - north
      - M5, M7
-     - 144.204 to 149.520
+     - 139.792 to 142.572
    * - ``clk``
      - north
-     - M5
-     - 144.780
+     - M7
+     - 140.688
    * - ``rst_n``
      - north
      - M7
-     - 141.968
+     - 145.808
    * - ``axi_wdata`` (128 bits, in bit order)
      - south
      - M5
-     - 121.740 to 169.404
+     - 118.716 to 163.836
    * - other ``axi_*``
      - south
      - M5, M7
-     - 123.024 to 168.492
+     - 136.716 to 162.832
    * - ``ahb_*``
      - south
      - M5, M7
-     - 122.640 to 157.356
+     - 131.916 to 162.576
    * - ``irq``
      - south
-     - M7
-     - 158.608
+     - M5
+     - 135.660
    * - ``hclk``
      - south
      - M5
-     - 152.844
+     - 132.876
    * - ``hresetn``
      - south
-     - M7
-     - 152.592
+     - M5
+     - 135.180
    * - ``scan_in``, ``scan_out``
      - south
      - M5, M7
-     - 121.616 to 169.548
+     - 118.544 to 163.984
    * - ``scan_en``
      - south
-     - M7
-     - 145.552
+     - M5
+     - 138.540
 
 Where a group shows two layers, each bit's layer is given in the abstract LEF. Inside, each engine
-is 120.474 by 120.690 um, with all its signal pins on M4 on its spine edge and its supply pins on
+is 117.450 by 117.450 um, with all its signal pins on M4 on its spine edge and its supply pins on
 M6. The west engines are placed R0 and the east engines MY.
 
 Clocks
@@ -255,19 +259,26 @@ release build:
      - FF, min to max (mean)
    * - ``clk``
      - top registers
-     - 385.9 to 413.3 ps (394.1 ps)
-     - 221.3 to 245.2 ps (231.4 ps)
+     - 397.8 to 419.3 ps (404.8 ps)
+     - 236.3 to 250.7 ps (242.0 ps)
    * - ``clk``
-     - engine registers
-     - 373.9 to 403.6 ps
-     - 220.1 to 248.3 ps
+     - engine registers and register files
+     - 283.9 to 416.7 ps
+     - 176.0 to 263.0 ps
+   * - ``clk``
+     - engine register files
+     - 283.8 to 327.8 ps
+     - 176.0 to 218.9 ps
    * - ``hclk``
      - registers
-     - 93.8 to 96.0 ps (94.9 ps)
-     - 54.0 to 57.3 ps (55.9 ps)
+     - 83.2 to 86.9 ps (84.3 ps)
+     - 48.4 to 50.7 ps (49.4 ps)
 
-The port registers must stay within 30 ps of the mean (ASAP7's sign-off bar). In the same build
-the top's ``clk`` port registers lie at 385.9 to 408.0 ps at SS, with a mean of 392.1 ps.
+The engines' register files are clocked from the root of the engine's tree, so that their hold
+needs no delay cells. Their mean arrival is about 96 ps ahead of the engine's registers at SS and
+47 ps ahead at FF, and they set the early end of the engine row. The port registers must stay
+within 30 ps of the mean (ASAP7's sign-off bar). In the same build the top's ``clk`` port
+registers lie at 399.3 to 408.5 ps at SS, with a mean of 404.2 ps.
 
 Resets
 ======
@@ -373,9 +384,9 @@ The interconnect's slave port runs on ``clk``.
      - 5 fF load
      - capture within 550 ps
 
-The top's worst port path starts at ``axi_awready`` (+99.7 ps at the top's sign-off of the
-release build), so the AXI inputs have the least margin of any port. The top's worst setup path
-of all lies inside the write master, from ``aw_tile`` to ``aw_low`` (+75.9 ps).
+The top's worst port path starts at ``axi_bvalid`` (+127.9 ps at the top's sign-off of the
+release build), so the AXI inputs have the least margin of any port. It is also the top's worst
+setup path of all.
 
 AHB-Lite slave
 --------------
@@ -527,15 +538,20 @@ and ``scan_out`` bit:
      - the top's ``hclk`` chain
      - ``hclk``
      - 141
-   * - 3 + 4e + k (3 to 18)
+   * - 3 + 4e + k, k = 0 or 2 (odd bits 3 to 17)
      - chain k of engine e
      - ``clk``
-     - 2,375 each
+     - 2,103 each
+   * - 3 + 4e + k, k = 1 or 3 (even bits 4 to 18)
+     - chain k of engine e
+     - ``clk``
+     - 2,104 each
 
-That is 40,129 scan flops in 19 chains, from the chain lists of runs 23 and 24. Each stage drives
-the next from QN, so a chain of n flops returns its input inverted n times, and the chains of 141
-and 2,375 flops invert. A full load takes 2,375 shift cycles, 23.75 us at 100 MHz. The order of
-every chain is in the hand-off's chain lists (see `Scan chain lists`_).
+That is 35,785 scan flops in 19 chains, from the chain lists of runs 34 and 35. Each stage drives
+the next from QN, and the inverters between stages come in pairs, so a chain of n flops returns its
+input inverted n times. The chains of 141 and 2,103 flops invert. A full load takes 2,104 shift
+cycles, 21.04 us at 100 MHz. The order of every chain is in the hand-off's chain lists (see `Scan
+chain lists`_).
 
 The block has two modes, and its constraints cover both:
 
@@ -568,7 +584,7 @@ layout tool's scan commands, so the tool's database holds no scan chain records 
 holds no ``SCANCHAINS`` section. The lists also carry what SCANDEF has no field for, the clock gate
 of each flop and the inversion at each stage.
 
-The chains of the release layouts (runs 23 and 24) are these:
+The chains of the release layouts (runs 34 and 35) are these:
 
 .. list-table::
    :header-rows: 1
@@ -592,16 +608,25 @@ The chains of the release layouts (runs 23 and 24) are these:
      - 141
      - inverted
      - the top's own
-   * - 3 + 4e + k (3 to 18)
+   * - 3 + 4e + k, k = 0 or 2 (3 to 17)
      - ``clk``
      - rising
-     - 2,375
+     - 2,103
      - inverted
+     - chain k of ``u_engine``\ e
+   * - 3 + 4e + k, k = 1 or 3 (4 to 18)
+     - ``clk``
+     - rising
+     - 2,104
+     - true
      - chain k of ``u_engine``\ e
 
 Every chain runs from ``scan_in[i]`` to ``scan_out[i]`` of the same bit, and ``scan_en`` at 1
-selects shift for every flop. The lists hold no lockup latch and no inverter between stages,
-only buffers, most of them hold cells of the shift paths.
+selects shift for every flop. The lists hold no lockup latch. Between stages they hold buffers,
+many of them hold cells of the shift paths (28 of 47 in the engine, 120 of 259 at the top), and
+inverters, always two in a row (16 pairs in each engine and 9 in the top's own wiring), where
+synthesis or the timing repair took a stage through an inverter pair. Each ``flop`` record's
+inversion already counts them.
 
 Format
 ------
@@ -615,13 +640,13 @@ as a ``chain`` line, its ``group`` lines, its path in order from ``scan_in`` and
    design fbc_engine
    scan_enable scan_en high
    chains 4
-   chain chain0 scan_in scan_in[0] scan_out scan_out[0] clock clk edge rising length 2375 gates 30 output 1
-   group u_coef_write.clockgate$_25 0 28 29
+   chain chain0 scan_in scan_in[0] scan_out scan_out[0] clock clk edge rising length 2103 gates 23 output 1
+   group u_coder.u_coding_gate.u_icg 0 1471 1472
    ...
-   buffer hold3167 HB2xp67_ASAP7_75t_L
-   buffer input2901 BUFx2_ASAP7_75t_L
-   flop 0 u_coef_write.write_data\[206\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L 0
-   flop 1 u_coef_write.write_data\[204\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L 1
+   buffer input1999 BUFx3_ASAP7_75t_L
+   buffer hold2465 HB3xp67_ASAP7_75t_L
+   flop 0 u_coder.first_read\[3\]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
+   flop 1 u_coder.first_read\[2\]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
    ...
    end chain0
 
@@ -671,8 +696,8 @@ as a ``chain`` line, its ``group`` lines, its path in order from ``scan_in`` and
 Instance names are spelled as in the DEF, with ``/`` between an engine instance and the name
 inside it and a backslash before each bracket that is part of a name. In the Verilog netlists
 the same instance is an escaped identifier without those backslashes, so
-``u_engine0/u_coef_write.write_data\[206\]$_DFFE_PP_`` is
-``\u_coef_write.write_data[206]$_DFFE_PP_`` inside ``u_engine0``.
+``u_engine0/u_coder.first_read\[3\]$_DFF_P_`` is ``\u_coder.first_read[3]$_DFF_P_`` inside
+``u_engine0``.
 
 Loading and unloading
 ---------------------
@@ -704,11 +729,11 @@ ends in M8 and M9 straps that cover most of those layers, and the bumps feed M9 
 Bump map
 --------
 
-Thirty bumps stand on a 50 um grid centred on the die, six columns at x = 20.557 to 270.557 um
-and five rows at y = 24.470 to 224.470 um. Bump ``bump_C_R`` is VDD where C + R is even and VSS
+Thirty bumps stand on a 50 um grid centred on the die, six columns at x = 16.264 to 266.264 um
+and five rows at y = 21.230 to 221.230 um. Bump ``bump_C_R`` is VDD where C + R is even and VSS
 elsewhere, which gives 15 of each in a checkerboard. A bump pad is 16 um wide and feeds every M9
 strap of its net whose centre lies under it, at its centre row and 5 um above and below, which
-gives 144 VDD and 135 VSS feed points. ``fbc_top.bumps.csv`` has one row per feed point with the
+gives 135 feed points of each net. ``fbc_top.bumps.csv`` has one row per feed point with the
 columns ``bump``, ``net``, ``bump_x_um``, ``bump_y_um``, ``layer``, ``x_um`` and ``y_um``. The grid
 step writes the map from the die and its M9 straps and stops if it differs from the committed
 ``flow/fbc_top.bumps.csv``.
@@ -830,33 +855,37 @@ the drop in your bumps, package and chip grid is not part of it.
      - Limit at the measured peak
      - Run
    * - ``fbc_engine``
-     - 32.9 mW
-     - 0.305 %
+     - 31.7 mW
+     - 0.257 % (VDD)
      - 0.6 %
-     - sign-off of run 23
+     - sign-off of run 34
    * - ``fbc_top`` with its four engines
-     - 145.6 mW
-     - 1.460 % (VDD)
+     - 139.7 mW
+     - 1.114 % (VSS)
      - 1.8 %
-     - sign-off of run 24
+     - sign-off of run 35
 
-The two drops add to 1.77 % against the 2.4 % that the specification allows at the measured peak
-(3 % at 1.25 times peak power). Two blocks draw about 291 mW at peak.
+The two drops add to 1.37 % against the 2.4 % that the specification allows at the measured peak
+(3 % at 1.25 times peak power). Two blocks draw about 279 mW at peak.
 
 Open items and deviations
 =========================
 
 These are open:
 
-* The cell count is 157,277 routed cells (four engines of 36,599 and a top of 10,881, runs 23
-  and 24) against the planned 108,000, with ``NUM_STEPS`` already at its least value of 3. The
-  two-lane wavelet, the 16-word output FIFO, the coefficient writer and the buffers on the top's
-  long wires are over the first plan ("Florissant-FBC specification", section "Size"). Hold
-  repair leaves 1,303 cells in each engine and 931 at the top, within the aim of about 1,500 and
-  1,000.
-* Hold at FF is met with little to spare: the block's worst hold slack is +5.1 ps and the
-  engine's +5.0 ps, against the 5 ps that the release keeps, because the ECO stage repairs to
+* The cell count is 139,721 routed cells (four engines of 32,951 and a top of 7,917, runs 34
+  and 35) against the planned 108,000, with ``NUM_STEPS`` already at its least value of 3. This
+  meets the release 1.2 target of 141,000. The 16-word output FIFO, the two-lane wavelet, the
+  coefficient writer and the scan flops that these units need are over the first plan
+  ("Florissant-FBC specification", section "Size"). Hold repair leaves 624 cells in each engine
+  and 822 at the top, within the aim of about 1,500 and 1,000.
+* Hold at FF is met with little to spare: the block's worst hold slack is +5.3 ps and the
+  engine's +5.1 ps, against the 5 ps that the release keeps, because the ECO stage repairs to
   that margin on sign-off's own extraction and no further.
+* The top's Liberty views are up to 2.9 ps optimistic at SS against the flat netlists, where the
+  view comparisons allow 2.0 ps, on ``scan_in`` and ``scan_out`` bits 3 to 10 and in the earliest
+  ``clk`` latency (see `Views`_). A buffer at the engine's ``clk`` pin would end it and is not
+  built in this release.
 * Some mutants survive the testbench, each for a stated reason. They are listed in "Runs",
   record "Gate-level runs of the top".
 

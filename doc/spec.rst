@@ -659,7 +659,7 @@ The requirement plans about 108,000 cells for four engines and the top. The firs
 that figure by unit before any RTL existed. The table below replaces it with the cells that
 synthesis and layout give at ``NUM_STEPS`` = 3, its least value, so that the plan matches the
 design that is built. Placed cells exclude fill, decap and taps, as the sign-off placement check
-counts them. The figures come from the netlists and layouts of release 1.2 (layout runs 31 and 32
+counts them. The figures come from the netlists and layouts of release 1.2 (layout runs 34 and 35
 of the run records), and the release 1.1 figures stand beside them.
 
 .. list-table::
@@ -721,29 +721,29 @@ of the run records), and the release 1.1 figures stand beside them.
      - \-
      - \-
      - 1,303
-     - 621
-     - register data from logic (590); the memories are clocked ahead of the registers, so
+     - 624
+     - register data from logic (595); the memories are clocked ahead of the registers, so
        their inputs need none
    * - **Engine**
      - **24,000**
      - **31,648**
      - **29,585**
      - **36,599**
-     - **32,948**
+     - **32,951**
      -
    * - AXI write master
      - 2,500
      - 1,851
      - 1,839
      - 1,813
-     - 1,804
+     - 1,794
      -
    * - Staging writer and memory control
      - 3,500
      - 1,498
      - 1,503
      - 1,478
-     - 1,476
+     - 1,468
      -
    * - Dispatcher and broadcast
      - 2,500
@@ -757,42 +757,42 @@ of the run records), and the release 1.1 figures stand beside them.
      - 1,473
      - 1,446
      - 1,570
-     - 1,480
+     - 1,477
      -
    * - Clock tree, port and repair buffers
      - \-
      - \-
      - \-
      - 4,697
-     - 2,024
+     - 1,965
      - buffers on the long wires between the spine and the engines' pins
    * - Hold cells
      - \-
      - \-
      - \-
      - 931
-     - 746
-     - register data from logic (446), the staging memories' inputs (182) and logic (102)
+     - 822
+     - register data from logic (561), the staging memories' inputs (218) and logic (34)
    * - **Top**
      - **12,000**
      - **5,214**
      - **5,180**
      - **10,881**
-     - **7,921**
+     - **7,917**
      -
    * - **Four engines and the top**
      - **108,000**
      - **131,806**
      - **123,520**
      - **157,277**
-     - **139,713**
+     - **139,721**
      -
 
 Hold is repaired with a 2 ps margin after the clock tree, and an ECO stage on the extracted
 wires pads only the endpoints that still miss. Logic that synthesis moves across module borders
 is counted with the engine or top control, and so is logic that timing repair rebuilds at the top.
 
-Release 1.2 took 6,964 cells out of the engines' netlists and 17,564 out of the placed total
+Release 1.2 took 8,252 cells out of the netlists of four engines and 17,556 out of the placed total
 (record "Area recovery of release 1.2"). Registers that held copies or constant bits, words that
 the memories hold until their next read, synthesis at high effort, shared tie cells, register
 files clocked ahead of the registers and a top without repair against crosstalk each gave part
@@ -866,5 +866,5 @@ Top die area (``die_area_um2``)         68,502 um2
 Channel between north and south engines 5.33 um
 ======================================= =====================
 
-The figures come from the whole sign-off runs and ``make figures`` on the layouts of commit
-a16de99, whose outline later commits keep. The vector sets must be regenerated if ``NUM_STEPS`` ever changes.
+The figures come from the whole sign-off runs and ``make figures`` of the release build of commit
+c7a20cf (layout runs 34 and 35). The vector sets must be regenerated if ``NUM_STEPS`` ever changes.

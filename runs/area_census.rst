@@ -120,11 +120,12 @@ netlist, and timing repair added 58 ``remap`` cells and 86 ``rebuffer`` cells.
 Release 1.2
 -----------
 
-The same census of the release 1.2 layouts (runs 31 and 32, commit a16de99) shows where the
+The same census of the release 1.2 layouts (runs 34 and 35, rebuilt by the release build of commit
+c7a20cf) shows where the
 recovery of the record "Area recovery of release 1.2" (``README.rst``) took its cells. The engine's
-netlist lost 958 flops and 395.9 um2 (7.5 %). Layout added 1,108 fewer cells, most of them hold
+netlist lost 1,086 flops and 395.9 um2 (7.5 %). Layout added 1,112 fewer cells, most of them hold
 cells at the memories, tie cells and design repair. At the top the route stage no longer buffers
-nets over the engines against crosstalk, which took design repair from 3,822 to 1,119 cells.
+nets over the engines against crosstalk, which took design repair from 3,822 to 1,075 cells.
 
 ==================================== ========== ========== ============ ============
 Engine unit                          Synth. um2 Synth. um2 Routed cells Routed cells
@@ -141,9 +142,9 @@ Coefficient writer                        581.7      500.5        2,803        2
 Input buffer                               17.9       17.9           91           90
 Register file wrappers                    104.0       82.9        1,790          845
 Engine control                            134.4      166.3          793        1,219
-Added by layout, no unit prefix             0.0        0.0        4,254        3,352
+Added by layout, no unit prefix             0.0        0.0        4,254        3,355
 ------------------------------------ ---------- ---------- ------------ ------------
-Total                                   5,268.3    4,872.4       36,599       32,948
+Total                                   5,268.3    4,872.4       36,599       32,951
 ==================================== ========== ========== ============ ============
 
 ===================== ============ ============ ============ ============
@@ -161,7 +162,7 @@ Port buffers                     0            0          459          459
 Clock tree                       0            0        1,077        1,053
 Design repair                    0            0        1,415        1,027
 Timing repair                    0            0            0          152
-Hold cells                       0            0        1,303          621
+Hold cells                       0            0        1,303          624
 ===================== ============ ============ ============ ============
 
 The register file wrappers lost the tie cells of their write masks, which now share a cell among
@@ -172,19 +173,19 @@ and counts logic that it moved out of the units at the engine's own level.
 Top unit                        Synth. um2 Synth. um2 Routed cells Routed cells
                                 1.1        1.2        1.1          1.2
 =============================== ========== ========== ============ ============
-AXI write master                     369.0      367.8        1,813        1,804
-Staging writer                       274.3      274.6        1,478        1,476
+AXI write master                     369.0      367.8        1,813        1,794
+Staging writer                       274.3      274.6        1,478        1,468
 Dispatcher                            96.5       96.2          392          391
 Registers                             60.9       60.4          344          340
-Crossings                             51.7       51.0          355          336
-Top control                           50.3       49.9          813          804
-Added by layout, no unit prefix        0.0        0.0        5,686        2,770
+Crossings                             51.7       51.0          355          335
+Top control                           50.3       49.9          813          802
+Added by layout, no unit prefix        0.0        0.0        5,686        2,787
 ------------------------------- ---------- ---------- ------------ ------------
-Total                                902.7      900.0       10,881        7,921
+Total                                902.7      900.0       10,881        7,917
 =============================== ========== ========== ============ ============
 
-Of the top's cells that layout added, design repair went from 3,822 to 1,119, hold cells from 931
-to 746 and port buffers from 557 to 566.
+Of the top's cells that layout added, design repair went from 3,822 to 1,075, hold cells from 931
+to 822 and port buffers from 557 to 569.
 
 Counted apart
 -------------

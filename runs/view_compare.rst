@@ -217,6 +217,34 @@ option of the view writing gives a pin a resistive load, and a looser tolerance 
 What would remove the cause is a root buffer next to the engine's clock pin, so that the net
 across the boundary is short. That changes the engine's layout and was not tried.
 
+Release 1.2
+-----------
+
+The view writer now raises the minimum period of ``clk`` in each of the top's views to the
+engine's view of the same corner and mode (``scripts/view_min_period.py``, called from
+``flow/abstract.tcl`` and ``flow/shift_views.tcl``). In the release build of commit c7a20cf
+(runs 34 and 35) the top's views give 964.8 ps at SS and 585.5 ps at FF, where their own paths
+gave 776.6 and 422.3 ps, and the period no longer fails.
+
+The engine's views pass both comparisons at SS and FF. The top's fail on the same cause as above,
+now beyond the tolerance: the engines' clock arrives later in the view, and the optimism on the
+chains through ``u_engine0`` and ``u_engine1`` and in the earliest ``clk`` latency grew from
+1.8 ps to 2.93 ps with the new layouts, which was not traced further:
+
+============ ====== ================================================ ==================
+Comparison   Corner Failed figures                                   Largest optimism
+============ ====== ================================================ ==================
+functional   SS     14: ``scan_in[3..10]`` setup, five ``scan_out``     2.93 ps
+                    earliest, ``clk`` earliest latency (2.48 ps)
+functional   FF     1: ``scan_out[5]`` earliest                      2.08 ps
+shift        SS     13: the same scan figures                        2.93 ps
+shift        FF     1: ``scan_out[5]`` earliest                      2.08 ps
+============ ====== ================================================ ==================
+
+The tolerance stays at 2.0 ps, so ``make signoff`` fails on both comparisons, and the item is
+open in ``signoff/pending``. The buffer at the engine's clock pin that the section above names
+would remove the cause and was not built in this release.
+
 Not checked
 -----------
 

@@ -11,30 +11,34 @@ packer.
 
 ![Routed top level: four engine partitions around the spine, with the staging memories and the write master in the spine](runs/fbc_top_routed.png)
 
-Release 1.1 is commit 5bbd364. `make signoff` in a clean checkout of it, with an empty build
-folder and an empty home folder, rebuilt both levels from the sources in 60 minutes, through
-the ECO stage on the routed databases, and gave **SIGNOFF PASS** at both levels
-(`runs/signoff_fbc_engine.txt`, `runs/signoff_fbc_top.txt`), and every check of the project's own
-passed on the routed layouts. `signoff run --release` then gave SIGNOFF PASS at both levels in the
-same checkout (record "Release 1.1 build" in `runs/README.rst`). The layouts equal runs 23 and 24
-of `runs/README.rst`. Later commits add the comparison of the shift views with the netlists to
-`make signoff` and change documents and run records, and `make signoff` of commit 2e12500 gave
-the same verdicts and figures with that comparison passing. The cell count stays
-above the requirement's plan, the one item in `signoff/pending`, and the open items below say
-why.
+Release 1.2 is commit c7a20cf. `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean checkout
+of it, with an empty build folder and an empty home folder, rebuilt both levels from the sources
+through the ECO stage and gave **SIGNOFF PASS** at both levels (`runs/signoff_fbc_engine.txt`,
+`runs/signoff_fbc_top.txt`), and `signoff run --release` then gave SIGNOFF PASS at both levels in
+the same checkout (record "Release 1.2 build" in `runs/README.rst`). The layouts are runs 34 and
+35 of `runs/README.rst`, with the DEF digests of the grid record. Every check of the project's own
+passed but the comparison of the top's timing views with the netlists, which finds them up to
+2.9 ps optimistic on the scan chains through the engines, over its 2.0 ps tolerance, so `make
+signoff` exits with status 1. That miss, the engine's netlist area against the release target and
+the cell count against the requirement's plan are the items of `signoff/pending`. Later commits
+change records and documents only.
 
-Release 1.1 adds to release 1.0 (commit 3939be7):
+Release 1.2 recovers area where cells served no need of the function, the clock or the timing,
+with the function, the ports, the coded bytes and `NUM_STEPS` = 3 unchanged (record "Area recovery
+of release 1.2"):
 
-* an ECO stage between routing and the final database, which repairs limits, setup and hold on
-  the extracted layout in rounds, legalizes only the cells it changes and reroutes only the nets
-  it touches (`flow/eco.tcl`, record "ECO stage and hold repair on extracted wires");
-* extraction of the routed stages as sign-off extracts, which brought the flow's slack to
-  sign-off's at the worst endpoints (record "Extraction and slack correlation",
-  `make correlation`);
-* hold repair finished on extracted wires, which took the hold cells from 2,142 to 1,303 an engine
-  and from 1,946 to 931 at the top;
-* the scan chains as routed in the hand-off, checked by the scan shift, and shift-mode timing
-  views at SS and FF (`doc/integration.rst`).
+* registers that held copies or constant bits, and window and FIFO words that the memories and the
+  FIFO's slots hold until they are read, took the engine's netlist from 5,268.3 to 4,872.4 um2
+  (7.5 %) and its flops from 9,502 to 8,416, with synthesis at high effort; the RTL matches release
+  1.1's at every port, memory write and coder group in every bench run (`make rtl-compare`);
+* shared tie cells on the register files' write masks, register files clocked from the root of the
+  tree so that their hold needs no cells, and no repair against crosstalk, which sign-off does not
+  time, took the placed cells from 157,277 to 139,721;
+* the outlines follow: an engine of 117.45 um square at 56 % and a top of 282.5 x 242.5 um around a
+  spine that the floorplan sizes to its memories;
+* `make area-census` counts cells and area by unit and class, `make func-view-compare` compares the
+  functional views with the netlists at every port, and the top's views take the engines' minimum
+  clock period.
 
 ## Targets and results
 
@@ -45,29 +49,32 @@ Figures come from the release run unless the row says otherwise.
 | Input rate | 7,960 pixels a kcycle or more | 8,000 | testbench `workload` | met |
 | Output rate | 15,920 bytes a kcycle or more | 16,000 | testbench `workload` | met |
 | Testbench, gate-level runs, coverage | all pass, 90 % | bench check 12 of 12 items at the engine and 14 of 14 at the top, 18 of 18 and 20 of 20 gate-level items, 100 % lines and branches at both levels | sign-off of both levels | met |
-| Main clock at SS, both modes, 5 % OCV | no negative setup slack (closure margin 30 ps at each level and flat) | engine +37.7 ps, top +75.9 ps (func), +654.3 ps (shift) | sign-off of both levels | met |
-| Hold at FF, both modes | no negative hold slack (closure margin 5 ps at each level and flat) | engine +5.0 ps (5.026), top +5.1 ps (5.14) | sign-off of both levels | met |
-| Flat timing of both levels, both modes | no negative slack (closure margins as above) | setup +37.7 ps (func SS), hold +5.0 ps (func and shift FF), every group of both modes at SS and FF | `runs/flat_timing.rst` | met |
-| Flow slack against sign-off's | no target; within a few ps at the worst endpoints (closure) | worst endpoints within 0.2 ps at both levels; at sign-off's worst 100 endpoints the flow's hold is at most 0.07 ps above sign-off's, and its setup at most 45.5 ps below (the top's AXI outputs) | `runs/correlation.txt` | met |
-| SLVT share | 25 % of cells at most | engine 3.2 %, top 2.2 %, chip 3.1 % | `runs/figures.txt` | met |
-| Starting utilization of each engine | 56 % | 55.9 % (engine 120.5 x 120.7 um) | `runs/figures.txt` | met |
-| Outline | engine 14,550 um2, top 72,500 um2 at most | engine 14,540 um2, top 72,470 um2 (291.1 x 248.9 um) | sign-off goals | met |
-| Channels between partitions | 10 um at most | 5.36 um north to south | `runs/figures.txt` | met |
-| Placed cells | about 108,000 | 157,277 (4 x 36,599 + 10,881) | runs 23 and 24 | open |
-| Static IR drop at peak power | 0.6 % engine, 1.8 % top | engine 0.305 % (32.9 mW), top 1.460 % (145.6 mW) | sign-off of both levels | met |
-| Combined drop, both levels at 1.25 times peak power | 3 % per rail | VDD 2.16 %, VSS 1.82 % (engine run 23 and top run 24) | `make ir-maps` | met |
+| Main clock at SS, both modes, 5 % OCV | no negative setup slack (closure margin 30 ps at each level and flat) | engine +35.3 ps, top +127.9 ps (func), +641.9 ps (shift) | sign-off of both levels | met |
+| Hold at FF, both modes | no negative hold slack (closure margin 5 ps at each level and flat) | engine +5.1 ps (5.068), top +5.3 ps (5.276) | sign-off of both levels | met |
+| Flat timing of both levels, both modes | no negative slack (closure margins as above) | setup +35.3 ps (func SS), hold +5.1 ps (func and shift FF), every group of both modes at SS and FF | `make flat-timing` | met |
+| Flow slack against sign-off's | no target; within a few ps at the worst endpoints (closure) | worst endpoints within 0.4 ps at both levels; at sign-off's worst 100 endpoints the flow's hold is at most 2.1 ps above sign-off's (an engine scan link at +6.5 ps), and its setup at most 33.3 ps below (the top's ports) | `runs/correlation.txt` | met |
+| SLVT share | 25 % of cells at most | engine 1.8 %, top 1.2 %, chip 1.8 % | `runs/figures.txt` | met |
+| Starting utilization of each engine | 56 % (55.5 to 56.5 % in release 1.2) | 55.99 % (engine 117.45 x 117.45 um) | `runs/figures.txt` | met |
+| Engine netlist cell area | 4,741 um2 or less (release 1.2) | 4,872.4 um2 (release 1.1: 5,268.3) | `runs/figures.txt` | open |
+| Outline | engine 14,550 um2 and top 72,500 um2 at most (sign-off goals); top 68,800 um2 or less (release 1.2) | engine 13,795 um2, top 68,502 um2 (282.5 x 242.5 um) | sign-off goals, `runs/figures.txt` | met |
+| Channels between partitions | 10 um at most | 5.33 um north to south | `runs/figures.txt` | met |
+| Placed cells | about 108,000; 141,000 or fewer (release 1.2) | 139,721 (4 x 32,951 + 7,917; release 1.1: 157,277) | runs 34 and 35 | release target met, plan open |
+| Static IR drop at peak power | 0.6 % engine, 1.8 % top | engine 0.257 % (31.7 mW), top 1.114 % (139.7 mW) | sign-off of both levels | met |
+| Combined drop, both levels at 1.25 times peak power | 3 % per rail | VDD 1.71 %, VSS 1.69 % (engine run 34 and top run 35) | `make ir-maps` | met |
 | Equivalence and RTL match | proved | both levels | sign-off of both levels, CI | met |
-| Mutants caught | 85 % of all, 70 % of control | engine 26 of 30 and 18 of 20, top 28 of 30 and 19 of 20 | sign-off mutants | met |
+| Mutants caught | 85 % of all, 70 % of control | engine 26 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | sign-off mutants | met |
 | DRC, LVS, routing, grid | clean | both levels clean, with the kit's views of every memory | sign-off of both levels | met |
-| Register and port skew (ASAP7 bar 30 ps) | 30 ps at most | engine 15.8 and 6.5 ps, top 24.0 and 14.5 ps | sign-off of both levels | met |
-| Clock skew across the engine boundary, flat | no target; reported | launch minus capture, top to engine -23.7 to +17.3 ps, engine to top -17.0 to +16.3 ps (SS and FF) | `runs/figures.txt` | reported |
-| Scan shift, four-state runs | every chain shifts, no unknown control output after reset | 4 and 19 chains, every flop at the position that the hand-off's chain list gives; the four-state `workload` run on the RTL and on the routed netlists, with the clock gate and memory checks bound | `runs/dft_and_x.rst` | met |
-| Hold cells | about 1,500 an engine and 1,000 at the top (aim) | 1,303 and 931 (2,142 and 1,946 in release 1.0) | runs 23 and 24 | met |
+| Register and port skew (ASAP7 bar 30 ps) | 30 ps at most | engine 19.9 and 9.3 ps, top 15.1 and 5.6 ps | sign-off of both levels | met |
+| Clock skew across the engine boundary, flat | no target; reported | launch minus capture, top to engine -23.0 to +22.3 ps, engine to top -12.8 to +22.2 ps (SS and FF) | `runs/figures.txt` | reported |
+| Scan shift, four-state runs | every chain shifts, no unknown control output after reset | 4 and 19 chains, every flop at the position that the hand-off's chain list gives; the four-state `workload` run on the RTL and on the routed netlists, with the clock gate and memory checks bound | `make scan-shift-engine`, `make scan-shift-top`, `make four-state` | met |
+| Timing views against the netlists | no target; the views' optimism at most 2.0 ps (the comparison's tolerance) | engine within tolerance; the top's functional views up to 2.9 ps optimistic at SS on scan chains 3 to 10 and in the earliest `clk` latency | `make func-view-compare`, `make shift-view-compare` | open |
+| Hold cells | no more than release 1.1's (1,303 an engine and 931 at the top) | 624 and 822 | runs 34 and 35 | met |
+| Power at the workload's activity | no target; reported | engine 31.71 mW, top 139.71 mW (release 1.1: 32.89 and 145.55) | sign-off of both levels | reported |
 
-The grid's drop margin comes from the sign-off of engine run 23 and top run 24, and
+The grid's drop margin comes from the sign-off of engine run 34 and top run 35, and
 `make grid-check`, part of `make signoff`, fails when the grid's scripts, settings or bump map
 differ from theirs (`flow/grid_digest.toml`). The cells of each unit, synthesized and placed,
-stand in the Size section of `doc/spec.rst`.
+stand in the Size section of `doc/spec.rst` and in `runs/area_census.rst`.
 The run table and the records of every run that decided something are in `runs/README.rst`,
 the timing reports' summary in `runs/timing_reports.txt` and the static drop maps in
 `runs/ir_*.png`.
@@ -85,46 +92,54 @@ the timing reports' summary in `runs/timing_reports.txt` and the static drop map
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the reference model with its tests and vectors, the RTL
-of both levels at full size, frozen since commit 4cd9be4, the self-checking testbench (its runs
-at full throughput and the mutant bar met at both levels), constraints of both levels in both
-modes with every exception explained, synthesis, the floorplan, the power grid and bump map,
-scan swap and stitching by clock gate, placement, clock trees, routing, the ECO stage and GDS of
-both levels with the kit's memory views, SIGNOFF PASS of both levels in the release run and with
-`--release`, the project's own checks on the routed layouts (scan shift against the chain lists,
-four-state runs with the cell checks, flat timing with the closure margins, layout and clock
-figures, register file markers, the grid's inputs, the flow's slack against sign-off's, the shift
-views against the netlists), the
-hand-off views, chain lists, shift-mode views and timing reports (`make handoff`), the
-integration guide (`doc/integration.rst`) and CI.
+review table (`doc/design_review.rst`) with the review of release 1.2's area recovery, the
+reference model with its tests and vectors, the RTL of both levels at full size, frozen again at
+commit 2c388b0, the self-checking testbench (locked, with its runs at full throughput and the
+mutant bar met at both levels), constraints of both levels in both modes with every exception
+explained, synthesis, the floorplan, the power grid and bump map, scan swap and stitching by clock
+gate, placement, clock trees, routing, the ECO stage and GDS of both levels with the kit's memory
+views, SIGNOFF PASS of both levels in the release run and with `--release`, the project's own
+checks on the routed layouts but one (scan shift against the chain lists, four-state runs with the
+cell checks, flat timing with the closure margins, layout and clock figures with the outline
+targets, register file markers, the grid's inputs, the flow's slack against sign-off's), the
+hand-off views, chain lists, shift-mode views and timing reports (`make handoff`), the integration
+guide (`doc/integration.rst`) and CI.
 
 Open:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Placed cells (`signoff/pending`) | 157,277 against about 108,000 (runs 23 and 24) | units that the first plan sized too small for the throughput (the two-lane wavelet, the 16-word output FIFO, the coefficient writer), buffers on the top's long wires, and hold cells; `NUM_STEPS` is at its least value of 3 |
-| Surviving mutants | engine 4 of 30 and 2 of 20, top 2 of 30 and 1 of 20 in the sign-off's draw, each with its reason in `runs/README.rst` | five of them (a clock or clock gate inverted, a test enable inverted, a read enable stuck, a FIFO count bit) are caught only by the four-state runs' cell checks, since the sign-off's bench may not reach inside the design; four (engine 103 and 110, top 4 and 100) change no value that any input can reach under the fixed block schedule |
+| Engine netlist area (`signoff/pending` engine_area) | 4,872.4 um2 against 4,741 um2 (commit 2c388b0) | three recoveries took 7.5 % of the 10 %; the rest is flops that the function needs: the output FIFO's 2,048 bits (its depth and tail enter the rate controller's bound), the quantizer's stages before the decision, the packer's window and the coefficient writer's held columns |
+| Timing views (`signoff/pending` view_compare) | the top's views up to 2.9 ps optimistic at SS (runs 34 and 35; release 1.1: 1.8 ps) | the engine's `clk` pin stands for some 60 um of wire to its root buffer as a lumped capacitance, so the view delays the clock into the engines; a buffer at the engine's `clk` pin would end it and was not built |
+| Placed cells (`signoff/pending` placed_cells) | 139,721 against about 108,000 (runs 34 and 35) | the release 1.2 target of 141,000 is met; the rest lies in units that the first plan sized too small for the throughput (the 16-word output FIFO, the two-lane wavelet, the coefficient writer) and their scan flops; `NUM_STEPS` is at its least value of 3 |
+| Surviving mutants | engine 4 of 30 and 1 of 20, top 3 of 30 and 2 of 20, each with its reason in `tb/README.rst` | five of them (a clock or clock gate inverted, a test enable inverted, a read enable stuck, a FIFO count bit) are caught only by the four-state runs' cell checks, since the sign-off's bench may not reach inside the design; five (engine 104, top 26, 28, 101 and 106) change no value that any input can reach under the fixed block schedule |
 
 Weaknesses that stay:
 
-* Hold at FF is met with little to spare (engine +5.03 ps, top +5.14 ps, flat +5.0 ps against
-  the 5 ps margin), because the ECO stage repairs to that margin and no further. The flow's
-  extraction and timing equal sign-off's at those endpoints.
-* The flow's slack still differs from sign-off's at some ports of the top, because the port
-  budgets count from a reference register that a session with several corners chooses
-  differently: in release 1.1 the `axi_wdata` outputs read 45.5 ps less setup in the flow, and
-  on the release 1.0 layouts one input read 3.5 ps more hold. Four quantizer endpoints of the
-  engine read 14.1 ps less setup in the flow, because the flow's timer reads three `AO332x1` cells
-  on that path 4.4 to 4.9 ps slower where the path's input shares its net with another input of
-  the cell (record "Extraction and slack correlation", section "Quantizer endpoints").
-* The shift-mode views agree with the netlists at the scan ports within 1.8 ps of optimism
-  (`make shift-view-compare` on the release build, tolerance 2.0 ps). The top's 1.8 ps lie on the
-  chains through two of the engines, and their cause was not looked into. TT, the functional
-  views and the clock pin checks of the views were not compared.
+* Hold at FF is met with little to spare (engine +5.07 ps, top +5.28 ps, flat +5.1 ps against the
+  5 ps margin), because the ECO stage repairs to that margin and no further. The engine's inputs
+  are repaired 2 ps beyond it, because the layout's session with three corners picks another
+  reference register for the port budgets than sign-off does at FF alone (record "Area recovery
+  of release 1.2").
+* The output FIFO reads a popped pair's second word from its slot a cycle later. That rests on
+  the rate controller's bound, by which a push never meets a full FIFO, and on the check that
+  fails if one does. No bench run fills the FIFO past 5 of its 8 pairs, so the case is not
+  simulated.
+* The wavelet levels take some words from the register files a cycle after the read, which relies
+  on a register file holding its output while it is not read. The project's memory models do, and
+  the kit's views give read data only on a read; no other model of the memories was checked.
+* The engine's register files are clocked from the root buffer's net through feeders. Five tree
+  buffers that shared a driver with registers stay on it with no load, to keep those registers'
+  arrival.
+* The flow's setup still differs from sign-off's at some endpoints, always on the safe side: up to
+  33.3 ps less in the flow at the top's ports, because of the same choice of reference register,
+  and up to 10.6 ps less at the engine's quantizer, where the flow's timer reads `AO332x1` cells
+  slower when the path's input shares its net with another input of the cell (record "Extraction
+  and slack correlation", section "Quantizer endpoints").
 
-RTL freeze: the RTL of commit 4cd9be4 is frozen, and release 1.1 carries it unchanged. A later
-RTL change needs a reason from a report, a review or a failing test, given in its commit message
-and in `runs/README.rst`.
+RTL freeze: the RTL is frozen again at commit 2c388b0, the last RTL change of release 1.2, whose
+reasons stand in the commit messages and in `runs/README.rst`. A later RTL change needs a reason
+from a report, a review or a failing test, given in its commit message and in `runs/README.rst`.
 
 ## Using the repository
 
@@ -149,7 +164,9 @@ to a folder outside the checkout if you want results kept elsewhere.
 | `make scan-chains`, `make shift-views`, `make scan-shift-swapped` | the chain lists and the shift-mode views alone, and the scan shift on a chain list with two flops exchanged, which must fail |
 | `make shift-view-compare`, `make shift-view-compare-wrong-corner` | the shift views against the netlists at the scan ports of each level at SS and FF, and the engine's SS view against its FF netlist, which must fail |
 | `make func-view-compare`, `make func-view-compare-edited` | the functional views against the netlists at every port and clock pin of each level at SS and FF, and the engine's SS view with one setup arc lowered by 10 ps, which must fail there alone |
-| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own; 60 minutes on 15 cores |
+| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and then of the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own; about 80 minutes on 15 cores |
+| `make area-census`, `make area-census-broken` | cells and area of both levels by unit and class, synthesized and routed, and a census of a cut netlist, which must fail |
+| `make rtl-compare`, `make rtl-compare-fault` | the RTL against a revision's (`RTL_COMPARE_BASE`, release 1.1 by default) cycle by cycle in the top-level testbench, and a forced fault, which must fail (`tb/compare/README.rst`) |
 | `make equiv-engine` | proof of the last engine netlist against the RTL |
 | `make early` | `signoff run --early` on both levels |
 
