@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set corners {slow typical fast}
 load_stage place
+start_cure_list cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 set block [current_block]
@@ -306,7 +307,7 @@ foreach corner $corners {
 report_shift_links "after the tree"
 
 # Repair setup, then hold at every corner
-repair_design
+repair_limits tree
 repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
 if {$cts_hold_repair} {

@@ -6,7 +6,7 @@ set corners {slow typical fast}
 load_stage route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [current_block]
-file mkdir $results/eco
+start_cure_list eco
 
 # Time the routed design on the route stage's extraction
 read_spef [require_file $results/route/$design.spef]
@@ -65,7 +65,7 @@ proc eco_round {} {
   }
   global_route -start_incremental
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
-    repair_design
+    repair_limits "round [incr ::cure_rounds]"
   }
   if {[worst_slack -max -scene slow] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options

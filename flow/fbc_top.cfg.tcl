@@ -56,6 +56,10 @@ set hang_memory_clocks 1
 set memory_clock_lead 0
 
 # Routing
+# The noise cure step on global routes resizes about 1,150 cells into and
+# over the engines, which left hold 44 ps short at the staging memories
+# before detailed routing, so the top repairs hold on global routes.
+set route_hold_repair 1
 set signal_layers M2-M7
 set clock_layers M4-M7
 

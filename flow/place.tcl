@@ -10,6 +10,7 @@ global_placement -timing_driven -density $place_density
 
 # Stitch the chains by location
 file mkdir $results/place
+start_cure_list place
 source [file join $flow_dir chains.tcl]
 
 # Share tie cells among the memories' write mask pins
@@ -82,13 +83,13 @@ foreach port $kept_port_buffers {
 
 # Buffer scan_en and fix slew and load
 estimate_parasitics -placement
-repair_design
+repair_limits placement
 
 # Legalize
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-repair_design
+repair_limits legalized
 detailed_placement
 check_placement -verbose
 

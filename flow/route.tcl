@@ -6,7 +6,7 @@ set corners {slow typical fast}
 load_stage cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [current_block]
-file mkdir $results/route
+start_cure_list route
 
 # Keep routing capacity back for pin access and the detailed router
 foreach {layer adjustment} $routing_adjustments {
@@ -47,7 +47,7 @@ foreach corner $corners {
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
 global_route -start_incremental
-repair_design
+repair_limits global_routes
 repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
 if {$route_hold_repair} {

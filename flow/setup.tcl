@@ -273,6 +273,102 @@ proc repair_hold {margin args} {
   set_dont_use $hold_delay_cells
 }
 
+# Start a stage's list of the cells that its noise cure steps add
+proc start_cure_list {stage} {
+  global results
+  file mkdir $results/$stage
+  set ::cure_list $results/$stage/noise_cures.tsv
+  set handle [open $::cure_list w]
+  puts $handle "# Cells added by the noise cure steps of the $stage stage, written by flow/setup.tcl"
+  puts $handle "step\tinstance\tmaster"
+  close $handle
+}
+
+# Nets of the clock networks, from the clock ports through buffers, inverters and clock gates
+proc clock_network_nets {} {
+  set block [current_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set found [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output ""
+      if {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+      }
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Repair slew, load and fanout, then cure noise in a step of its own
+# The tool's cures of nets that switching neighbours may throw add buffers
+# under the names of design repair. Repair runs first with the cures held
+# off, where the hooks can, and the cells that the cure step then adds are
+# listed for the census and the power split, with a count of the cells that
+# it resized or removed. Clock nets are held during the cure step, because
+# the tree is balanced without its buffers.
+proc repair_limits {step} {
+  if {[info procs without_noise_cures] eq ""} {
+    repair_design
+    return
+  }
+  without_noise_cures repair_design
+  set block [current_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  set held {}
+  foreach net [clock_network_nets] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  set handle [open $::cure_list a]
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      puts $handle "$step\t$name\t[[$inst getMaster] getName]"
+      incr added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+  puts $handle "# $step: $added cells added, $resized resized, $removed removed"
+  close $handle
+  puts "noise cures, $step: $added cells added, $resized resized, $removed removed, [llength $held] clock nets held"
+}
+
 # Follow a clock pin back through buffers and inverters to its port
 # With gate set, the walk ends at the nearest clock gate and gives its name.
 proc clock_source {iterm {gate 0}} {
