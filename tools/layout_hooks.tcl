@@ -1,11 +1,22 @@
 # Layout hooks for laypnr
 
-# Leave out laypnr's cures of nets that neighbours may throw
-# Its repair buffers nets into and over hardened blocks against crosstalk,
-# which sign-off does not time. In the top's route stage of release 1.1 that
-# took 2,143 buffers on 1,444 nets.
+# Turn on laypnr's cures of nets that neighbours may throw
+# Without set_signoff_aim it cures resets, inputs of hardened blocks and
+# wires over hardened blocks. The aim stays off, because it changes every
+# step's timing and would part the flow's slack from sign-off's, and so do
+# the cures that go by timing windows or by clocks out of step, which need it.
 proc layout_settings {} {
+  set_signoff_parts -noise_cures 1
+}
+
+# Run a command with laypnr's noise cures held off
+# The flow repairs limits this way first, so that the cells of its own cure
+# step can be listed apart.
+proc without_noise_cures {command} {
   set_signoff_parts -noise_cures 0
+  set status [catch {uplevel 1 $command} result options]
+  set_signoff_parts -noise_cures 1
+  return -options $options $result
 }
 
 # Bound the clock tree with laypnr's own options
