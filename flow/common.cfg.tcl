@@ -34,6 +34,9 @@ set mask_tie_cell TIEHIx1_ASAP7_75t_L
 set mask_pin_pattern {wmask_in*}
 set mask_tie_fanout 16
 
+# Clock port buffers
+set clock_pin_buffer BUFx16f_ASAP7_75t_L
+
 # Clock tree
 # Estimated clock wires take M5's values. The tree is LVT like the flops,
 # and its sink slew limit holds at the slow corner, which leaves the

@@ -55,6 +55,38 @@ if {[info procs clock_tree_limits] ne ""} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_limits
 report_cts
 
+# Make each clock port's own buffer the root of its tree
+# The tree builder puts a root buffer of its own between the port and the
+# port's buffer, which then drives the tree's first branches. That buffer
+# adds a stage at the pin and goes.
+set removed_roots 0
+set port_buffers [lmap inst [$block getInsts] {expr {[string match clock_pin_* [$inst getName]] ? $inst : [continue]}}]
+foreach inst $port_buffers {
+  while 1 {
+    set input [$inst findITerm A]
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength [[$input getNet] getITerms]] != 2
+        || [lsearch -exact [concat $clock_buffers $clock_root_buffer] [[$driver getMaster] getName]] < 0} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    set lower [$input getNet]
+    $inst setDoNotTouch 0
+    $input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $lower
+    $input connect $upper
+    $inst setDoNotTouch 1
+    incr removed_roots
+  }
+}
+puts "tree roots ahead of the clock port buffers removed: $removed_roots"
+
 # Leaf buffers below a net that drive registers, through the tree's buffers
 proc leaf_buffers {net} {
   set found {}

@@ -41,6 +41,9 @@ set pin_regions {
   out_*    {0.32 0.38}
 }
 
+# Clock port buffers
+set clock_pin_buffers {clk}
+
 # Clock tree
 # The tree builder gives each register file clock pin a buffer of its own,
 # which the memory clock lead then feeds from the root, so the register files

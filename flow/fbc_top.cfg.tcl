@@ -47,6 +47,9 @@ set pin_regions {
   scan_*    {bottom spine -}
 }
 
+# Clock port buffers
+set clock_pin_buffers {clk hclk}
+
 # Clock tree
 # The staging memories join the register tree after it is built, and keep the
 # registers' arrival. Fed from the root they came 160 ps ahead at FF, so paths

@@ -81,6 +81,32 @@ foreach port $kept_port_buffers {
   puts "port $port keeps its buffer"
 }
 
+# Buffer each clock port at its pin
+# A level's timing view lumps the wire from a clock pin to the root of its
+# tree into the pin's capacitance, which the level above drives as if it had
+# no resistance. A buffer at the pin keeps that wire inside the view's arcs.
+set core [[current_block] getCoreArea]
+foreach port $clock_pin_buffers {
+  set box [[[current_block] findBTerm $port] getBBox]
+  set inset [ord::microns_to_dbu 1.0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set port_net [[[current_block] findBTerm $port] getNet]
+  set inst [odb::dbInst_create [current_block] [[ord::get_db] findMaster $clock_pin_buffer] clock_pin_$port]
+  set net [odb::dbNet_create [current_block] clock_pin_${port}_net]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  puts "port $port: clock buffer [$inst getName] at its pin"
+}
+
 # Buffer scan_en and fix slew and load
 estimate_parasitics -placement
 repair_limits placement
