@@ -34,6 +34,15 @@ set mask_tie_cell TIEHIx1_ASAP7_75t_L
 set mask_pin_pattern {wmask_in*}
 set mask_tie_fanout 16
 
+# Spare cells
+# Clusters stand on a grid so that every row point is within the reach of
+# one, planned with a margin for legalization. Their inputs share tie cells.
+set spare_prefix spare_
+set spare_reach 20.0
+set spare_reach_margin 2.0
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16
+
 # Clock port buffers
 set clock_pin_buffer BUFx16f_ASAP7_75t_L
 

@@ -87,6 +87,16 @@ foreach inst $port_buffers {
 }
 puts "tree roots ahead of the clock port buffers removed: $removed_roots"
 
+# Hold the spare registers and clock gates now that the tree reaches them
+set held_spares 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held_spares
+  }
+}
+puts "spare registers and clock gates held after the tree: $held_spares"
+
 # Leaf buffers below a net that drive registers, through the tree's buffers
 proc leaf_buffers {net} {
   set found {}

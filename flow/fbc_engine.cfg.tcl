@@ -41,6 +41,31 @@ set pin_regions {
   out_*    {0.32 0.38}
 }
 
+# Spare cells
+# Each cluster holds what a late change of logic most often needs:
+# inverters and buffers to fix polarity and drive, two-input gates of each
+# kind, AND-OR and OR-AND cells for a mux or an enable, XOR for a compare
+# or a parity bit, a tie-high cell, scan flops of the design's kind (no
+# reset pin, since every reset is synchronous) and a clock gate. The grid's
+# 20 clusters take 1.3 % of the engine's cells' area, within the usual 1 to
+# 3 %, and its starting utilization leaves the sites.
+set spare_mix {
+  inv   INVx2   4
+  buf   BUFx4   2
+  nand2 NAND2x1 3
+  nor2  NOR2x1  3
+  and2  AND2x2  2
+  or2   OR2x2   2
+  ao21  AO21x1  1
+  ao22  AO22x1  1
+  oa21  OA21x2  1
+  xor2  XOR2x2  2
+  tiehi TIEHIx1 1
+  sdfh  SDFHx1  4
+  icg   ICGx1   1
+}
+set spare_clocks {clk}
+
 # Clock port buffers
 set clock_pin_buffers {clk}
 

@@ -47,6 +47,28 @@ set pin_regions {
   scan_*    {bottom spine -}
 }
 
+# Spare cells
+# The reach puts clusters along the spine and both channels, far more of
+# them for the top's cells than in an engine, so each holds one cell of a
+# kind, with two inverters. Clusters with registers of hclk within their
+# reach take spare flops of both clocks.
+set spare_mix {
+  inv   INVx2   2
+  buf   BUFx4   1
+  nand2 NAND2x1 1
+  nor2  NOR2x1  1
+  and2  AND2x2  1
+  or2   OR2x2   1
+  ao21  AO21x1  1
+  ao22  AO22x1  1
+  oa21  OA21x2  1
+  xor2  XOR2x2  1
+  tiehi TIEHIx1 1
+  sdfh  SDFHx1  1
+  icg   ICGx1   1
+}
+set spare_clocks {clk hclk}
+
 # Clock port buffers
 set clock_pin_buffers {clk hclk}
 

@@ -8,9 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Place for timing without the chains
 global_placement -timing_driven -density $place_density
 
-# Stitch the chains by location
+# Add the spare cells, then stitch the chains by location
 file mkdir $results/place
 start_cure_list place
+source [file join $flow_dir spares.tcl]
 source [file join $flow_dir chains.tcl]
 
 # Share tie cells among the memories' write mask pins
@@ -118,6 +119,46 @@ estimate_parasitics -placement
 repair_limits legalized
 detailed_placement
 check_placement -verbose
+
+# Check the spare clusters' reach as placed
+set centres [dict create]
+foreach inst [[current_block] getInsts] {
+  if {[regexp "^(${spare_prefix}c\\d+)_" [$inst getName] -> cluster]} {
+    set box [$inst getBBox]
+    dict lappend centres $cluster [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+set cluster_places [lmap {cluster points} $centres {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}]
+set farthest 0.0
+foreach point $row_points {
+  lassign $point x y
+  set nearest 1e12
+  foreach place $cluster_places {
+    set nearest [expr {min($nearest, hypot($x - [lindex $place 0], $y - [lindex $place 1]))}]
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+}
+lassign [cell_census] census_counts census_areas
+puts [format "spare reach: every row point within %.1f um of one of %d clusters, spares %.1f um2 of %.1f um2 placed (%.2f %%)" \
+  $farthest [dict size $centres] $spare_area [dict get $census_areas cells] [expr {100.0 * $spare_area / [dict get $census_areas cells]}]]
+if {$farthest > $spare_reach} {
+  error "a row point lies [format %.1f $farthest] um from the nearest spare cluster, over $spare_reach um"
+}
+
+# Fix the spares where they stand, so that later legalization keeps the reach
+foreach inst [[current_block] getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Report the scan enable tree, which repair builds of buffers or inverter pairs
 set buffers 0
