@@ -45,10 +45,14 @@ proc eco_round {} {
   global site_width row_height results design
 
   # Note each cell's master and position, and the nets on each cell
+  # Decap stays out of these lists and is held in place on its own.
   set masters [dict create]
   set locations [dict create]
   set cell_nets [dict create]
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     set name [$inst getName]
     dict set masters $name [[$inst getMaster] getName]
     dict set locations $name [$inst getLocation]
@@ -79,6 +83,9 @@ proc eco_round {} {
   set resized {}
   set unchanged {}
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     set name [$inst getName]
     if {![dict exists $masters $name]} {
       lappend added $inst
@@ -96,10 +103,23 @@ proc eco_round {} {
   }
   puts "ECO: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed"
 
+  # Free the decap sites that the new and resized cells need
+  # Decap around each such cell, one cell width to either side, goes before
+  # legalization, and any that a legalized or shifted cell still overlaps
+  # goes after it.
+  set changed [concat $added $resized]
+  set decap_removed [remove_overlapped_decap $changed 1]
+  set changed_locations [dict create]
+  foreach inst $changed {
+    dict set changed_locations [$inst getName] [$inst getLocation]
+  }
+
   # Legalize the new and resized cells alone
-  # Every other placed cell is locked, so that legalization moves none of them.
+  # Every other placed cell and the decap are locked, so that legalization
+  # moves none of them.
   set locked {}
-  foreach inst $unchanged {
+  foreach inst [concat $unchanged [lmap inst [$block getInsts] {
+      expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? $inst : [continue]}}]] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -109,9 +129,8 @@ proc eco_round {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  check_placement -verbose
 
-  # Measure how far the other cells moved
+  # Measure how far the other cells moved, and the new ones in legalization
   # Repair may shift a neighbour to make room for a new cell, before the lock.
   set site_dbu [ord::microns_to_dbu $site_width]
   set row_dbu [ord::microns_to_dbu $row_height]
@@ -126,10 +145,21 @@ proc eco_round {} {
       set farthest [expr {max($farthest, $sites)}]
     }
   }
-  puts "ECO: [llength $moved] other cells moved, by $farthest sites at most"
+  set legalized_farthest 0
+  foreach inst $changed {
+    lassign [dict get $changed_locations [$inst getName]] x_before y_before
+    lassign [$inst getLocation] x_after y_after
+    set legalized_farthest [expr {max($legalized_farthest,
+      abs($x_after - $x_before) / $site_dbu + abs($y_after - $y_before) / $row_dbu)}]
+  }
+  puts "ECO: [llength $moved] other cells moved, by $farthest sites at most;\
+    new and resized cells legalized by $legalized_farthest sites at most"
   if {$farthest > $eco_max_displacement} {
     error "cells moved by up to $farthest sites, over the $eco_max_displacement allowed"
   }
+  incr decap_removed [remove_overlapped_decap [concat $changed $moved] 0]
+  puts "ECO: $decap_removed decap cells removed"
+  check_placement -verbose
 
   # Find the nets whose pins changed or moved
   set touched [dict create]
@@ -167,7 +197,7 @@ proc eco_round {} {
   route_in_detail $results/eco/route_drc.rpt
 
   return [dict create added [llength $added] resized [llength $resized] removed [llength $removed] \
-    moved [llength $moved] farthest $farthest rerouted $rerouted wire_dropped $wire_dropped]
+    moved [llength $moved] farthest $farthest rerouted $rerouted wire_dropped $wire_dropped decap_removed $decap_removed]
 }
 
 set before [timing_state]
@@ -175,7 +205,7 @@ dict for {name value} $before {
   puts [format "before ECO: %-24s %10.1f" $name $value]
 }
 set failures [failures $before]
-set totals [dict create added 0 resized 0 removed 0 moved 0 farthest 0 rerouted 0 wire_dropped 0]
+set totals [dict create added 0 resized 0 removed 0 moved 0 farthest 0 rerouted 0 wire_dropped 0 decap_removed 0]
 set rounds 0
 
 if {[llength $failures] == 0} {
@@ -199,7 +229,8 @@ if {[llength $failures] == 0} {
   # Repair, route and extract again until nothing fails
   # A round's new wires can break a limit that the estimate met, which the
   # next round mends.
-  remove_fillers
+  # Take out the fillers and keep the decap
+  remove_fill FILLER
   set after $before
   while {[llength [failures $after]] > 0 && $rounds < $eco_rounds} {
     incr rounds
@@ -220,8 +251,8 @@ if {[llength $failures] == 0} {
     puts "ECO: still failing after $rounds rounds: [join [failures $after] {, }]"
   }
 
-  # Fill the rows again, and count the router's markers and the wire kept
-  fill_rows
+  # Fill the rows again with fillers alone, and count the router's markers and the wire kept
+  fill_rows FILLER
   set drc_markers [router_markers $results/eco/drc.rpt]
   set wire_kept [expr {100.0 * ($wire_total - [dict get $totals wire_dropped]) / $wire_total}]
   puts [format "ECO: %.2f %% of the wire length kept" $wire_kept]
@@ -239,6 +270,7 @@ set report_stage eco
 set stage_figures [list "ECO" [expr {[llength $failures] ? [join $failures {, }] : "none"}] "ECO rounds" $rounds \
   "cells added" [dict get $totals added] "cells resized" [dict get $totals resized] \
   "cells removed" [dict get $totals removed] "other cells moved" [dict get $totals moved] \
+  "decap cells removed" [dict get $totals decap_removed] \
   "farthest move in sites" [dict get $totals farthest] "nets rerouted" [dict get $totals rerouted] \
   "wire length kept %" [format %.2f $wire_kept] "router DRC markers" $drc_markers \
   "still failing" [expr {[llength [failures $after]] ? [join [failures $after] {, }] : "none"}]]

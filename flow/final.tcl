@@ -20,6 +20,24 @@ save_stage final
 # Time the final design on extracted wires
 extract_stage final
 
+# Count the decap cells and the spares
+set decap_cells 0
+set decap_area 0.0
+set spare_cells 0
+set spare_area 0.0
+foreach inst [[current_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "CORE_SPACER" && [string match DECAP* [$master getName]]} {
+    incr decap_cells
+    set decap_area [expr {$decap_area + $area}]
+  } elseif {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+
 set report_stage final
-set stage_figures {}
+set stage_figures [list "decap cells" $decap_cells "decap area um2" [format %.1f $decap_area] \
+  "spare cells" $spare_cells "spare area um2" [format %.1f $spare_area]]
 source [file join $flow_dir stage_report.tcl]

@@ -95,11 +95,12 @@ if {$antenna_faults > 0} {
   global_route -end_incremental
 }
 
-# Route in detail
-route_in_detail $results/route/route_drc.rpt
+# Fill the free sites with decap, and with fillers where none fits
+# Decap placed before the detailed route keeps its spacing to the wires.
+fill_rows {DECAP FILLER}
 
-# Fill every row and count the router's markers afresh
-fill_rows
+# Route in detail and count the router's markers afresh
+route_in_detail $results/route/route_drc.rpt
 set drc_markers [router_markers $results/route/drc.rpt]
 
 # Measure the signal wires

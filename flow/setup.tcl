@@ -207,27 +207,89 @@ proc route_in_detail {report} {
   }
 }
 
-# Fill every row, then connect the supplies and check the placement
-# Each threshold voltage has fillers of its own implant, which stand beside
-# cells of that flavour.
-proc fill_rows {} {
+# Fill every row with cells of the given kinds, then connect the supplies
+# Kinds are DECAP or FILLER. One call takes them all, because a gap that the
+# wider decap cells cannot fill exactly takes fillers at its end. Each
+# threshold voltage has cells of its own implant, which stand beside cells
+# of that flavour.
+proc fill_rows {kinds} {
   global cell_vts
-  set fillers {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      foreach vt $cell_vts {
-        if {[$master getType] eq "CORE_SPACER" && [string match FILLER*_ASAP7_75t_$vt [$master getName]]} {
-          lappend fillers [$master getName]
+  set masters {}
+  foreach kind $kinds {
+    set found 0
+    foreach library [[ord::get_db] getLibs] {
+      foreach master [$library getMasters] {
+        foreach vt $cell_vts {
+          if {[$master getType] eq "CORE_SPACER" && [string match ${kind}*_ASAP7_75t_$vt [$master getName]]} {
+            lappend masters [$master getName]
+            incr found
+          }
         }
       }
     }
+    if {$found == 0} {
+      error "no $kind cells in the libraries"
+    }
   }
-  if {[llength $fillers] == 0} {
-    error "no filler cells in the libraries"
-  }
-  filler_placement $fillers
+  filler_placement $masters
   global_connect
   check_placement -verbose
+}
+
+# Remove the fill cells of one kind
+proc remove_fill {kind} {
+  set removed 0
+  foreach inst [[current_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" && [string match ${kind}* [$master getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "fill: $removed $kind cells removed"
+  return $removed
+}
+
+# Remove the decap cells that overlap the given cells
+# With widen set, each cell counts one width wider to either side. Decap
+# stands in rows, and a cell counts in every row that its box reaches.
+proc remove_overlapped_decap {cells widen} {
+  set origin [[[current_block] getCoreArea] yMin]
+  set row_dbu [ord::microns_to_dbu $::row_height]
+  set rows [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set margin [expr {$widen ? [$box dx] : 0}]
+    set first [expr {([$box yMin] - $origin) / $row_dbu}]
+    set last [expr {([$box yMax] - $origin - 1) / $row_dbu}]
+    for {set row $first} {$row <= $last} {incr row} {
+      dict lappend rows $row [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+    }
+  }
+  set removed 0
+  foreach inst [[current_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER" || ![string match DECAP* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set row [expr {([$box yMin] - $origin) / $row_dbu}]
+    set hit 0
+    if {[dict exists $rows $row]} {
+      foreach span [dict get $rows $row] {
+        lassign $span x0 x1
+        if {$x0 < [$box xMax] && $x1 > [$box xMin]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
 }
 
 # Count the router's markers on the design as it stands
