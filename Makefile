@@ -256,6 +256,8 @@ signoff: views final-engine abstract-engine final-top
 	$(MAKE) --no-print-directory grid-check || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
+	$(MAKE) --no-print-directory area-census || status=1; \
+	$(MAKE) --no-print-directory power-split || status=1; \
 	$(MAKE) --no-print-directory handoff TIMING_JOBS=4 TIMING_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory shift-view-compare || status=1; \
 	$(MAKE) --no-print-directory func-view-compare || status=1; \

@@ -224,3 +224,4 @@ include flow/power.mk
 include flow/scan_chains.mk
 include flow/view_compare.mk
 include flow/area_census.mk
+include flow/power_split.mk

@@ -42,14 +42,25 @@ SYNTH_CLASSES = ["flops", "clock gates", "multiplexers", "arithmetic", "other lo
                  "buffers and inverters", "tie cells"]
 ROUTED_CLASSES = ["scan flops", "flops without scan", "clock gates", "multiplexers", "arithmetic",
                   "other logic", "buffers and inverters", "tie cells", "tie cells from layout",
-                  "port buffers", "clock tree", "design repair", "timing repair", "hold cells"]
+                  "port buffers", "clock tree", "design repair", "timing repair", "hold cells",
+                  "spare cells", "noise cures"]
+
+# Spare clusters and their kinds of cell
+# A spare counts by its prefix alone, wherever it stands, and its kind follows the master, so a
+# name that does not say its kind still counts.
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"spare_c(\d+)_")
+SPARE_KINDS = ["scan flops", "flops without scan", "clock gates", "logic", "tie cells"]
+CLOCK_PIN = re.compile(r"clock_pin_(.+)$")
+DECAP = re.compile(r"DECAP.*_ASAP7_75t_")
+CURE_HEADER = ["step", "instance", "master"]
 
 # Names that layout gives the cells it adds, as scripts/unit_cells.tcl sorts them
 # A rebuffer cell that the placement checkpoint already holds came from design repair, the only
 # repair that placement runs. Later ones came from timing repair.
 LAYOUT_NAMES = [
     ("hold cells", r"hold\d"),
-    ("clock tree", r"clkbuf_|clkload|clock_memory_"),
+    ("clock tree", r"clkbuf_|clkload|clock_memory_|clock_pin_"),
     ("port buffers", r"input\d|output\d"),
     ("design repair", r"load_slew\d|max_length\d|wire\d"),
     ("timing repair", r"split\d|remap\d|clone\d"),
@@ -71,6 +82,55 @@ def require(path):
     if not path or not os.path.isfile(path):
         fail(f"missing input: {path}")
     return path
+
+
+class InputError(Exception):
+    pass
+
+
+def spare_kind(master):
+    if master.startswith("SDF"):
+        return "scan flops"
+    if SEQUENTIAL.match(master):
+        return "flops without scan"
+    if master.startswith("ICG"):
+        return "clock gates"
+    if master.startswith("TIE"):
+        return "tie cells"
+    return "logic"
+
+
+# Noise cure lists of the layout stages
+# Each list holds comments, one header and a line per added cell. Returns the cells by name, each
+# with its step, master and list.
+def read_cure_lists(paths):
+    cures = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise InputError(f"missing noise cure list: {path}")
+        header = False
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                text = line.rstrip("\n")
+                if text.startswith("#"):
+                    continue
+                fields = text.split("\t")
+                if not header:
+                    if fields != CURE_HEADER:
+                        raise InputError(f"unparsed noise cure line {path}:{number}: {text} "
+                                         "(the header must come first)")
+                    header = True
+                    continue
+                if len(fields) != 3 or not all(field and field == field.strip() for field in fields):
+                    raise InputError(f"unparsed noise cure line {path}:{number}: {text}")
+                step, name, master = fields
+                name = name.replace("\\", "")
+                if name in cures:
+                    raise InputError(f"noise cure {name} listed twice, in {cures[name][2]} and {path}:{number}")
+                cures[name] = (step, master, path)
+        if not header:
+            raise InputError(f"noise cure list {path} has no header line")
+    return cures
 
 
 # Liberty: area and output pins of every cell
@@ -375,6 +435,65 @@ def table(rows, header):
     return "\n".join(lines)
 
 
+def rst_table(rows, header, total=False):
+    cells = [[str(cell) for cell in row] for row in [header] + rows]
+    widths = [max(len(row[index]) for row in cells) for index in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule]
+    for number, row in enumerate(cells):
+        lines.append(" ".join(cell.ljust(widths[index]) if index == 0 else cell.rjust(widths[index])
+                              for index, cell in enumerate(row)).rstrip())
+        if number == 0 or (total and number == len(rows) - 1):
+            lines.append(rule if number == 0 else rule.replace("=", "-"))
+    lines.append(rule)
+    return lines
+
+
+def grouped(value):
+    if isinstance(value, str):
+        value = float(value)
+    return f"{value:,.1f}" if isinstance(value, float) else f"{value:,}"
+
+
+# Census tables in reStructuredText for the run record
+def write_rst(arguments, level, classes, class_area, spare_rows, cure_rows, clock_pins, placed_rows,
+              apart, apart_area):
+    name = {"fbc_engine": "Engine", "fbc_top": "Top"}[level]
+    run = arguments.run or "unnamed run"
+    layout = os.path.join(*os.path.abspath(arguments.def_file).split(os.sep)[-3:])
+    lines = [f".. Written by make area-census from {run} ({layout})", ""]
+    rows = [[cell_class[0].upper() + cell_class[1:], grouped(classes[cell_class]),
+             grouped(class_area[cell_class])] for cell_class in ROUTED_CLASSES
+            if classes[cell_class] or cell_class in ("spare cells", "noise cures")]
+    rows.append(["Total", grouped(sum(classes.values())), grouped(sum(class_area.values()))])
+    lines += rst_table(rows, [f"{name} class, {run}", "Routed cells", "Routed um2"], total=True) + [""]
+    rows = [[row[0][0].upper() + row[0][1:], grouped(row[1]), grouped(row[2])] for row in spare_rows]
+    lines += rst_table(rows, [f"{name} spare cells, {run}", "Cells", "um2"], total=True) + [""]
+    if arguments.no_cure_lists:
+        lines += [f"{name}, {run}: no noise cure lists were read (``--no-cure-lists``).", ""]
+    else:
+        rows = [[row[0] if row[0] == "total" else f"``{row[0]}``"] + [grouped(cell) for cell in row[1:]]
+                for row in cure_rows]
+        rows[-1][0] = "Total"
+        lines += rst_table(rows, [f"{name} noise cures, {run}", "Listed", "In layout", "Removed", "um2"],
+                           total=True) + [""]
+    rows = [[row[0][0].upper() + row[0][1:], grouped(row[1]), grouped(row[2])] for row in placed_rows]
+    lines += rst_table(rows, [f"{name} placed cells, {run}", "Cells", "um2"]) + [""]
+    rows = []
+    for kind in ["fill", "decap", "taps and end caps"]:
+        rows.append([kind[0].upper() + kind[1:], grouped(apart[f"routed {kind}"]),
+                     grouped(apart_area[f"routed {kind}"])])
+    for kind in sorted(apart):
+        if kind.startswith("routed macro "):
+            rows.append([kind[len("routed macro "):], grouped(apart[kind]), grouped(apart_area[kind])])
+    lines += rst_table(rows, [f"{name} counted apart, {run}", "Cells", "um2"]) + [""]
+    pins = ", ".join(f"``{pin}`` ({master}, {area:.2f} um2)" for pin, master, area in sorted(clock_pins))
+    lines += [f"Clock pin buffers of {run}, in the clock tree class: {pins or 'none'}."]
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.rst)), exist_ok=True)
+    with open(arguments.rst, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=sorted(UNITS))
@@ -386,7 +505,11 @@ def main():
     parser.add_argument("--liberty", nargs="+", default=[])
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--layout-tool", default="openroad -python -exit -no_splash -threads 4")
+    parser.add_argument("--cure-lists", nargs="+", default=[])
+    parser.add_argument("--no-cure-lists", action="store_true")
+    parser.add_argument("--run", default="")
     parser.add_argument("--out")
+    parser.add_argument("--rst")
     parser.add_argument("--dump")
     parser.add_argument("--dump-def")
     arguments = parser.parse_args()
@@ -401,6 +524,23 @@ def main():
         require(path)
     if not arguments.liberty or not arguments.lef or not arguments.out:
         fail("Liberty files, LEF files and an output file are needed")
+
+    # Read the noise cure lists
+    # A layout without a cure step has no lists, and only --no-cure-lists lets the census run
+    # without them, so that a list that is lost never reads as a layout without cures.
+    if arguments.cure_lists and arguments.no_cure_lists:
+        fail("--cure-lists and --no-cure-lists exclude each other")
+    if not arguments.cure_lists and not arguments.no_cure_lists:
+        fail("no noise cure lists given (--no-cure-lists for a layout without a cure step)")
+    try:
+        cures = read_cure_lists(arguments.cure_lists)
+    except InputError as error:
+        fail(str(error))
+    if arguments.no_cure_lists:
+        print(f"area census: {level}: no noise cure lists read (--no-cure-lists)", flush=True)
+    else:
+        print(f"area census: {level}: {len(cures)} noise cures listed in {len(arguments.cure_lists)} lists",
+              flush=True)
 
     # Read the libraries and the netlist
     print(f"area census: {level}: reading {len(arguments.liberty)} Liberty files", flush=True)
@@ -423,7 +563,8 @@ def main():
             continue
         if cell["cell"] not in areas:
             fail(f"cell {cell['cell']} of {name} has no Liberty area")
-        synth[name] = (unit_of(level, name), synth_class(netlist, name, cell["cell"]), areas[cell["cell"]])
+        cell_class = "spare cells" if name.startswith(SPARE_PREFIX) else synth_class(netlist, name, cell["cell"])
+        synth[name] = (unit_of(level, name), cell_class, areas[cell["cell"]])
 
     # Hold the netlist's totals to synthesis's own report
     cells_reported, area_reported = read_figure(arguments.synth_report,
@@ -454,13 +595,17 @@ def main():
     # Sort the routed layout's cells
     routed = {}
     footprint_total = 0.0
+    footprints_placed = {}
+    masters_placed = {}
+    spares = {}
+    clock_pins = []
     for inst in insts:
         name, master = inst["name"], inst["master"]
         if inst["type"] == "BLOCK":
             kind = f"macro {master}"
         elif inst["type"] in ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"):
             kind = "taps and end caps"
-        elif master.startswith("DECAP"):
+        elif DECAP.match(master):
             kind = "decap"
         elif inst["type"] == "CORE_SPACER" or master.startswith("FILLER"):
             kind = "fill"
@@ -475,7 +620,17 @@ def main():
         if master not in areas:
             fail(f"cell {master} of {name} has no Liberty area")
         footprint_total += inst["footprint"]
-        if name in synth and inst["source"] != "TIMING":
+        footprints_placed[name] = inst["footprint"]
+        masters_placed[name] = master
+        unit = None
+        if name.startswith(SPARE_PREFIX):
+            if name in cures:
+                fail(f"spare cell {name} is also listed as a noise cure in {cures[name][2]}")
+            cell_class = "spare cells"
+            spares[name] = (spare_kind(master), master, areas[master])
+        elif name in cures:
+            cell_class = "noise cures"
+        elif name in synth and inst["source"] != "TIMING":
             unit, cell_class, _ = synth[name]
             if cell_class == "flops":
                 cell_class = "scan flops" if master.startswith("SDF") else "flops without scan"
@@ -490,6 +645,9 @@ def main():
                 cell_class = "tie cells from layout"
             if cell_class is None:
                 fail(f"cell {name} ({master}) is neither in the netlist nor named as layout names its cells")
+            if CLOCK_PIN.match(name):
+                clock_pins.append((name, master, areas[master]))
+        if unit is None:
             load = re.sub(r"_\d+$", "", name)
             if any(name.startswith(prefix) for _, prefixes in UNITS[level] for prefix in prefixes):
                 unit = unit_of(level, name)
@@ -541,6 +699,67 @@ def main():
 
     rows = [[name, apart[name], f"{apart_area[name]:.1f}"] for name in sorted(apart)]
     report += ["Counted apart (footprint from LEF)", table(rows, ["kind", "cells", "um2"]), ""]
+
+    # Decap cells apart from fill
+    # The kit has no Liberty view of the decap cells, so the census gives them no capacitance
+    # and no leakage.
+    decap = (apart["routed decap"], apart_area["routed decap"])
+    fill = (apart["routed fill"], apart_area["routed fill"])
+    report += [f"Decap cells {decap[0]} ({decap[1]:.1f} um2), fill cells {fill[0]} ({fill[1]:.1f} um2), "
+               "footprints from LEF. The kit has no Liberty view of the decap cells, so no capacitance "
+               "or leakage is given for them.", ""]
+
+    # Spare cells by kind
+    spare_counts = collections.Counter(kind for kind, _, _ in spares.values())
+    spare_area = collections.defaultdict(float)
+    for kind, _, area in spares.values():
+        spare_area[kind] += area
+    clusters = {SPARE_NAME.match(name).group(1) for name in spares if SPARE_NAME.match(name)}
+    unnamed = [name for name in spares if not SPARE_NAME.match(name)]
+    spare_rows = [[kind, spare_counts[kind], f"{spare_area[kind]:.1f}"] for kind in SPARE_KINDS
+                  if kind != "flops without scan" or spare_counts[kind]]
+    spare_rows.append(["total", len(spares), f"{sum(spare_area.values()):.1f}"])
+    report += [f"Spare cells by kind: {len(spares)} cells in {len(clusters)} clusters"
+               + (f", {len(unnamed)} without a cluster number" if unnamed else ""),
+               table(spare_rows, ["kind", "cells", "um2"]), ""]
+
+    # Noise cures against the final layout
+    standing = {name: cure for name, cure in cures.items() if name in routed}
+    cures_removed = len(cures) - len(standing)
+    resized = sum(1 for name, (_, master, _) in standing.items() if master != masters_placed[name])
+    cure_area = sum(routed[name][2] for name in standing)
+    cure_rows = []
+    for path in arguments.cure_lists:
+        listed = [name for name, cure in cures.items() if cure[2] == path]
+        kept = [name for name in listed if name in routed]
+        cure_rows.append([os.path.basename(os.path.dirname(os.path.abspath(path))), len(listed), len(kept),
+                          len(listed) - len(kept), f"{sum(routed[name][2] for name in kept):.1f}"])
+    cure_rows.append(["total", len(cures), len(standing), cures_removed, f"{cure_area:.1f}"])
+    if arguments.no_cure_lists:
+        report += ["Noise cures: no lists read (--no-cure-lists)", ""]
+    else:
+        report += ["Noise cure lists"] + [f"  {path}" for path in arguments.cure_lists]
+        report += [f"Noise cures: {len(cures)} listed, {len(standing)} in the final layout "
+                   f"({cure_area:.1f} um2), {cures_removed} removed by later steps, "
+                   f"{resized} on another master than listed",
+                   table(cure_rows, ["stage", "listed", "in layout", "removed", "um2"]), ""]
+
+    # Clock pin buffers, also counted in the clock tree
+    report += ["Clock pin buffers (in the clock tree class): "
+               + (", ".join(f"{name} {master} {area:.2f} um2" for name, master, area in sorted(clock_pins))
+                  or "none"), ""]
+
+    # Placed cells with and without spares and cures
+    # Placed cells are counted as sign-off counts them, without fill, decap, taps and macros.
+    def placed(excluded):
+        names = [name for name in routed if name not in excluded]
+        return [len(names), f"{sum(footprints_placed[name] for name in names):.1f}"]
+    cure_names = set(standing)
+    placed_rows = [["placed cells"] + placed(set()),
+                   ["without spare cells"] + placed(set(spares)),
+                   ["without noise cures"] + placed(cure_names),
+                   ["without spare cells and noise cures"] + placed(set(spares) | cure_names)]
+    report += ["Placed cells (footprint from LEF)", table(placed_rows, ["", "cells", "um2"]), ""]
 
     # Unit by class of the routed layout
     matrix = collections.defaultdict(lambda: [0, 0.0])
@@ -639,6 +858,12 @@ def main():
         report += [f"{title}: {sum(counter.values())} bits",
                    table(rows, ["register", "bits"]) if rows else "none", ""]
 
+    # Tables for the run record
+    if arguments.rst:
+        write_rst(arguments, level, routed_classes, routed_class_area, spare_rows, cure_rows, clock_pins,
+                  placed_rows, apart, apart_area)
+        print(f"area census: {level}: {arguments.rst}")
+
     # Verdict
     for passed, text in checks:
         report.append(f"{'check' if passed else 'FAIL'}: {text}")
@@ -650,6 +875,9 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as out:
         out.write("\n".join(report) + "\n")
+    print(f"area census: {level}: spare cells {len(spares)} ({sum(spare_area.values()):.1f} um2), noise cures "
+          + ("not read" if arguments.no_cure_lists else f"{len(standing)} in layout and {cures_removed} removed")
+          + f", clock pin buffers {len(clock_pins)}, decap cells {decap[0]} ({decap[1]:.1f} um2)")
     for passed, text in checks:
         print(f"area census: {level}: {'check' if passed else 'FAIL'}: {text}")
     print(verdict)
