@@ -11,10 +11,12 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from fbc_model.config import RECIP_ONE, Params, alternate_steps, reset_steps  # noqa: E402
 from fbc_model.encoder import CodedBlock, encode_tile  # noqa: E402
+from fbc_model.fifo import run_sequence  # noqa: E402
 from fbc_model.groups import GROUP_ORDER, LEVEL1_BANDS, LEVEL2_BANDS  # noqa: E402
 from fbc_model.packer import stream_words  # noqa: E402
 from fbc_model.quantizer import candidate_levels, group_code, group_lengths  # noqa: E402
 from fbc_model.rate import RateController  # noqa: E402
+from fbc_model.synthetic import LengthBlock  # noqa: E402
 from fbc_model.tiles import KINDS  # noqa: E402
 
 WORD_BITS = 128
@@ -117,6 +119,89 @@ def steady_coefficients(rng):
 SYNTHETIC = {"extreme": extreme_coefficients, "steady": steady_coefficients}
 
 
+def lossless_group(code_bits, rng):
+    # Eight coefficients whose step-1 codes take code_bits bits (even, 8 to 200)
+    lengths = [1] * 8
+    extra = code_bits - 8
+    for index in range(8):
+        step = min(24, extra)
+        lengths[index] += step
+        extra -= step
+    rng.shuffle(lengths)
+    values = []
+    for length in lengths:
+        if length == 1:
+            values.append(0)
+        else:
+            low = 1 << ((length - 3) // 2)
+            values.append(rng.choice((-1, 1)) * rng.randint(low, 2 * low - 1))
+    return values
+
+
+def fill_lengths(params, cheap, lead):
+    # Group lengths of a fill block: cheap groups, one group of lead bits, then the bound's longest
+    control = RateController(params)
+    longest = params.idx_bits + 200
+    lengths = []
+    for group in range(len(GROUP_ORDER)):
+        room = control.limit(group) - control.count
+        if group < cheap - 1:
+            bits = params.min_group_bits
+        elif group == cheap - 1:
+            bits = min(lead, room)
+        else:
+            bits = min(room, longest)
+        bits -= (bits - params.idx_bits) % 2
+        control.choose([bits] * (params.num_steps - 1) + [params.min_group_bits])
+        lengths.append(bits)
+    return lengths
+
+
+def fifo_peak(lengths_list, params):
+    # Most bits and complete words that the model's FIFO holds after a group has entered
+    blocks = [LengthBlock(codes=["0" * bits for bits in lengths]) for lengths in lengths_list]
+    report = run_sequence(blocks, [0] * len(blocks), params)
+    return report.max_bits, report.max_words
+
+
+def fill_pattern(params):
+    # Search the cheap run and the lead group for the fullest FIFO from empty
+    best = None
+    for cheap in range(16, 72):
+        for lead in range(params.min_group_bits, params.idx_bits + 201, 2):
+            peak = fifo_peak([fill_lengths(params, cheap, lead)], params)
+            if best is None or peak[0] > best[0][0]:
+                best = (peak, cheap, lead)
+    return best
+
+
+def fill_blocks(params, count, rng):
+    # Peak block from empty, the longest block, the peak block after its tail, and a variant
+    if params.steps[0] != RECIP_ONE:
+        raise SystemExit("coder_vectors: fill blocks need step 1 (4096) as candidate 0")
+    (bits, words), cheap, lead = fill_pattern(params)
+    print(f"coder_vectors: fill pattern {cheap - 1} zero groups, then {lead} bits, then the longest code "
+          f"that the bound allows; the model's FIFO holds {bits} bits ({words} words) at most")
+    plan = []
+    for number in range(count):
+        if number % 4 in (0, 2):
+            plan.append(fill_lengths(params, cheap, lead))
+        elif number % 4 == 1:
+            plan.append(fill_lengths(params, 0, 0))
+        else:
+            plan.append(fill_lengths(params, cheap + rng.randint(-8, 8), rng.randrange(params.min_group_bits, 200)))
+    blocks = []
+    for number, lengths in enumerate(plan):
+        block = encode_coefficients([lossless_group(bits - params.idx_bits, rng) for bits in lengths], params)
+        if [len(code) for code in block.codes] != lengths or any(block.candidates):
+            raise SystemExit(f"coder_vectors: fill block {number} is not coded at its planned lengths")
+        blocks.append(block)
+    bits, words = fifo_peak(plan, params)
+    print(f"coder_vectors: fill run of {count} blocks back to back, the model's FIFO holds {bits} bits "
+          f"({words} words) at most")
+    return blocks
+
+
 def make_tiles(rng, count, kinds):
     names = kinds or list(KINDS)
     return [KINDS[rng.choice(names)](rng) for _ in range(count)]
@@ -138,16 +223,21 @@ def main():
     parser.add_argument("--steps", choices=("reset", "alternate", "lossless", "random"), default="reset")
     parser.add_argument("--tiles", type=int, default=12)
     parser.add_argument("--kinds", nargs="*", default=None, help="tile kinds of the model (default: all)")
-    parser.add_argument("--synthetic", choices=sorted(SYNTHETIC), help="code generated coefficients, not tiles")
+    parser.add_argument("--synthetic", choices=sorted(SYNTHETIC) + ["fill"],
+                        help="code generated coefficients, not tiles (fill: blocks that fill the output FIFO)")
     parser.add_argument("--gap-chance", type=float, default=0.25, help="chance of idle periods before a block")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--fifo-words", type=int, default=16, help="FIFO depth that the rate controller assumes")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    params = Params(num_steps=args.num_steps, steps=step_table(args.steps, args.num_steps, rng))
+    params = Params(num_steps=args.num_steps, steps=step_table(args.steps, args.num_steps, rng),
+                    fifo_words=args.fifo_words)
     blocks = []
-    for number in range(args.tiles):
+    if args.synthetic == "fill":
+        blocks = fill_blocks(params, args.tiles, rng)
+    for number in range(len(blocks), args.tiles):
         if args.synthetic:
             block = encode_coefficients(SYNTHETIC[args.synthetic](rng), params)
         else:

@@ -233,6 +233,28 @@ module fbc_coder_tb;
     end
   end
 
+  // Track the output FIFO's fill in pairs and in words with the packer's (+min_fill=N pairs to reach)
+  int fill_pairs = 0;
+  int fill_words = 0;
+  int fill_cycle = 0;
+  int min_fill;
+
+  initial begin
+    if (!$value$plusargs("min_fill=%d", min_fill))
+      min_fill = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (int'(dut.pair_count) > fill_pairs) begin
+        fill_pairs = int'(dut.pair_count);
+        fill_cycle = cycle;
+      end
+      if (int'(dut.held_total) > fill_words)
+        fill_words = int'(dut.held_total);
+    end
+  end
+
   // Force the rate controller out of its bounds in one decision of block 1
   initial begin
     wait (rst_n);
@@ -276,6 +298,10 @@ module fbc_coder_tb;
       fail($sformatf("%0d of %0d decisions seen", decisions, 128 * block_count));
     if (busy)
       fail("busy still high after the last word");
+    $display("fbc_coder_tb: FIFO fill %0d of %0d pairs (first in cycle %0d), %0d of %0d words with the packer's",
+             fill_pairs, FIFO_WORDS / 2, fill_cycle, fill_words, FIFO_WORDS);
+    if (fill_pairs < min_fill)
+      fail($sformatf("FIFO fill %0d pairs, below the %0d pairs required", fill_pairs, min_fill));
     if (errors != 0)
       $fatal(1, "fbc_coder_tb: FAIL, %0d errors", errors);
     $display("fbc_coder_tb: PASS, %0d blocks, %0d decisions, %0d words", blocks_done, decisions, words);
