@@ -12,9 +12,13 @@ the staging memories, the write master and the registers at its south end.
 
 The function, the coded format, the ports and the registers are defined in "Florissant-FBC
 specification" and "Florissant-FBC interface", and this guide refers to their sections. Unless a
-figure says otherwise, it comes from the build of release 1.2: ``make signoff`` in a clean
-checkout of commit c7a20cf, whose layouts equal the engine's run 34 and the top's run 35 (the run
-table in "Runs"), with the whole sign-off runs and ``make figures`` in it.
+figure says otherwise, it comes from the build of release 1.3: ``make signoff`` in a clean
+checkout of commit 3818522, with the whole sign-off runs and ``make figures`` in it.
+Release 1.3 keeps the RTL and the floorplan of release 1.2, so the outline, the pins, the supply
+grid and the bump map are those of release 1.2. Its layouts add a buffer at each clock pin, spare
+cells for metal-only changes, decap and the layout tool's cures of nets that neighbours may disturb.
+Figures marked as release 1.2's come from the build of commit c7a20cf, whose layouts equal the
+engine's run 34 and the top's run 35 (the run table in "Runs").
 
 Views
 =====
@@ -104,35 +108,37 @@ The Liberty views hold the block's 5 % on-chip variation in their setup and hold
 their clock-to-output arcs, so you apply your cell derates to the block, as the top's own
 constraints do to the engine. The record "Timing views of shift mode" shows this at the scan
 ports, where the functional and shift views hold the same arcs. The views are timed on the final
-stage's extraction, which is made as sign-off's is and equals the handed-off SPEF. On the release
-1.2 layouts the shift views agree with the netlists at the scan ports within 0.5 ps at the engine.
-At the top they are up to 2.9 ps optimistic at SS and 2.1 ps at FF, on chains 3 to 10 through
-``u_engine0`` and ``u_engine1``, so ``make shift-view-compare``, which fails beyond 2.0 ps, fails
-on them (release 1.1: 1.8 ps). The views of release 1.0 still came from the layout tool's own
-extraction and differed from flat timing on sign-off's SPEF by up to 13.1 ps, with hold up to
-9.2 ps optimistic.
+stage's extraction, which is made as sign-off's is and equals the handed-off SPEF.
 
-The functional views were compared with the netlists in the same way at every port and clock pin
-at SS and FF (``make func-view-compare``, which also fails beyond 2.0 ps). The engine's views agree
-within 0.5 ps at every port. The top's views are optimistic by up to 2.9 ps at SS on the same
-chains and by 2.5 ps in the earliest ``clk`` latency, so this comparison fails too, and the item
-is open (see `Open items and deviations`_). The cause is the engine's clock pin, which stands for
-8.4 fF of wire inside the engine as a lumped capacitance and so makes the clock of the west
-engines in the view about 2.5 ps late (record "Liberty views against the netlists at every
-port"). If your scan margins are that tight, allow 3 ps more at ``scan_in`` and ``scan_out`` bits 3
-to 10. The views are pessimistic elsewhere, by up to 13.2 ps at the hold of ``axi_bvalid`` and
-11.0 ps at the ``hclk`` outputs, and their minimum pulse width at ``clk`` (125.7 ps at SS) is
-52 ps wider than the registers need. The top's own timing of ``clk`` leaves out the engines'
-register paths, so the view writer raises the minimum period of ``clk`` in each of the top's views
-to that of the engine's view of the same corner and mode, 964.8 ps at SS, 699.7 ps at TT and
-585.5 ps at FF, which 1.0 GHz meets. Release 1.1 lacked that step, and its top's views gave only
-924.1 ps at SS and 500.7 ps at FF.
+The views were compared with the netlists at SS and FF, the functional views at every port and
+clock pin (``make func-view-compare``) and the shift views at the scan ports (``make
+shift-view-compare``). Each comparison fails beyond 2.0 ps of optimism. On the release 1.3 layouts
+both comparisons pass. The engine's views agree with its netlist within 0.9 ps at every port, and
+the top's views are at most 1.9 ps optimistic against the flat netlists, in the earliest output
+time of ``axi_wvalid`` at SS. The views are pessimistic elsewhere, by up to 11.2 ps in the earliest
+output time of ``ahb_hrdata[8]`` at SS, and their minimum pulse width at ``clk`` (131.5 ps at SS)
+is 56.0 ps wider than the registers need.
 
-The whole sign-off runs of the release build ran the DRC deck on 145 of the top's 725 windows and on
-36 of the engine's 144, and did not judge the markers of the rules that the kit's stock blocks also
-break (16 rules at the top, 11 in the engine). The kit has no LVS deck and no antenna rules, so
-LVS traced the metal and vias of the GDS to the cells' pins and took each memory as its LEF pins.
-Run your chip's full DRC, LVS and antenna checks over the block.
+In release 1.2 the engine's views agreed within 0.5 ps, but the top's were up to 2.93 ps
+optimistic at SS and 2.08 ps at FF, on ``scan_in`` and ``scan_out`` bits 3 to 10 through
+``u_engine0`` and ``u_engine1`` and in the earliest ``clk`` latency, so both comparisons failed.
+The engine's ``clk`` pin then stood for some 60 um of wire to the root of its tree as 8.4 fF of
+lumped capacitance, which made the clock of the west engines late in the top's view (record
+"Liberty views against the netlists at every port"). Release 1.3 buffers every clock pin at both
+levels to remove that cause (see `Clock port buffers`_). The views of release 1.0 still came from
+the layout tool's own extraction and differed from flat timing on sign-off's SPEF by up to
+13.1 ps, with hold up to 9.2 ps optimistic.
+
+The top's own timing of ``clk`` leaves out the engines' register paths, so the view writer raises
+the minimum period of ``clk`` in each of the top's views to that of the engine's view of the same
+corner and mode, 951.2 ps at SS, 697.7 ps at TT and 573.7 ps at FF. Release 1.1 lacked that step,
+and its top's views gave only 924.1 ps at SS and 500.7 ps at FF.
+
+The whole sign-off runs of the release build ran the DRC deck on 145 of the top's 725 windows and
+on 36 of the engine's 144, and did not judge the markers of the rules that the kit's stock blocks
+also break (16 rules at the top and 11 in the engine). The kit has no LVS deck and no antenna
+rules, so LVS traced the metal and vias of the GDS to the cells' pins and took each memory as its
+LEF pins. Run your chip's full DRC, LVS and antenna checks over the block.
 
 Outline and pins
 ================
@@ -146,7 +152,7 @@ from the two staging memories with their channel and halos. The resolve stream, 
 Signals inside use M1 to M7, and M8 and M9 carry power only. The abstract obstructs M1 to M9 over
 the whole outline, so no chip wire may cross the block.
 
-Pins of run 35, with positions as the x of the pin centre:
+Pins of release 1.2 (run 35), which release 1.3 keeps, with positions as the x of the pin centre:
 
 .. list-table::
    :header-rows: 1
@@ -244,10 +250,10 @@ between them is synchronized inside the block ("Florissant-FBC specification", s
 "Crossings"). You therefore need no phase relation between them, and you declare them
 asynchronous in your own constraints.
 
-The block builds its own clock trees from its pins. Its port budgets count from the clock at its
-registers, not at the pin, so the chip's tree must clock the neighbours' flops at the same time as
-the block's registers. These are the insertion delays from the pins, from ``make figures`` in the
-release build:
+The block builds its own clock trees from its pins, each below a buffer at the pin (see `Clock
+port buffers`_). Its port budgets count from the clock at its registers, not at the pin, so the
+chip's tree must clock the neighbours' flops at the same time as the block's registers. These are
+the insertion delays from the pins, from ``make figures`` in the release build:
 
 .. list-table::
    :header-rows: 1
@@ -259,26 +265,41 @@ release build:
      - FF, min to max (mean)
    * - ``clk``
      - top registers
-     - 397.8 to 419.3 ps (404.8 ps)
-     - 236.3 to 250.7 ps (242.0 ps)
+     - 384.7 to 417.8 ps (392.4 ps)
+     - 228.0 to 255.4 ps (234.4 ps)
    * - ``clk``
      - engine registers and register files
-     - 283.9 to 416.7 ps
-     - 176.0 to 263.0 ps
+     - 259.4 to 410.7 ps
+     - 164.1 to 263.4 ps
    * - ``clk``
      - engine register files
-     - 283.8 to 327.8 ps
-     - 176.0 to 218.9 ps
+     - 259.2 to 299.5 ps
+     - 163.9 to 202.5 ps
    * - ``hclk``
      - registers
-     - 83.2 to 86.9 ps (84.3 ps)
-     - 48.4 to 50.7 ps (49.4 ps)
+     - 95.2 to 98.4 ps (96.7 ps)
+     - 55.1 to 59.3 ps (57.3 ps)
 
 The engines' register files are clocked from the root of the engine's tree, so that their hold
-needs no delay cells. Their mean arrival is about 96 ps ahead of the engine's registers at SS and
-47 ps ahead at FF, and they set the early end of the engine row. The port registers must stay
-within 30 ps of the mean (ASAP7's sign-off bar). In the same build the top's ``clk`` port
-registers lie at 399.3 to 408.5 ps at SS, with a mean of 404.2 ps.
+needs no delay cells. In every engine their mean arrival is 112.5 ps ahead of the engine's
+registers at SS and 61.1 ps ahead at FF, and they set the early end of the engine row. The port
+registers must stay within 30 ps of the mean (ASAP7's sign-off bar). In the same build the top's
+``clk`` port registers lie at 385.2 to 417.8 ps at SS, with a mean of 391.1 ps.
+
+Clock port buffers
+------------------
+
+Each clock pin drives one ``BUFx16f_ASAP7_75t_L``, the cell that also roots the trees, placed
+1 um inside the core next to the pin. The top has ``clock_pin_clk`` and ``clock_pin_hclk``, and
+each engine has ``clock_pin_clk``. The buffers are dont_touch, and each level's tree is built
+below its buffer, so your tree sees one buffer input and a short wire at each pin.
+
+A timing view gives the net behind a clock pin as a lumped pin capacitance, which the level above
+drives as if the wire had no resistance. In release 1.2 the engine's ``clk`` pin stood for some
+60 um of wire to the root of its tree, and the top's views were up to 2.93 ps optimistic for it
+(see `Views`_). With a buffer at the pin, that wire lies inside the view's arcs. The top's pins
+are buffered for the same reason, since its views serve your chip as the engine's serve the top.
+The engine's register files are still fed from the root of its tree, below the pin buffer.
 
 Resets
 ======
@@ -384,9 +405,10 @@ The interconnect's slave port runs on ``clk``.
      - 5 fF load
      - capture within 550 ps
 
-The top's worst port path starts at ``axi_bvalid`` (+127.9 ps at the top's sign-off of the
-release build), so the AXI inputs have the least margin of any port. It is also the top's worst
-setup path of all.
+The top's worst port path of release 1.2 started at ``axi_bvalid`` (+127.9 ps at the top's
+sign-off), so the AXI inputs had the least margin of any port, and it was also the top's worst
+setup path of all. In the release 1.3 build the worst path from the AXI inputs starts at
+``axi_wready`` and has a slack of +115.0 ps at SS, and it is again the top's worst setup path.
 
 AHB-Lite slave
 --------------
@@ -533,25 +555,22 @@ and ``scan_out`` bit:
    * - 0, 1
      - the top's ``clk`` chains
      - ``clk``
-     - 994 each
+     - 1,006 each
    * - 2
      - the top's ``hclk`` chain
      - ``hclk``
-     - 141
-   * - 3 + 4e + k, k = 0 or 2 (odd bits 3 to 17)
+     - 143
+   * - 3 + 4e + k, k = 0 to 3 (bits 3 to 18)
      - chain k of engine e
      - ``clk``
-     - 2,103 each
-   * - 3 + 4e + k, k = 1 or 3 (even bits 4 to 18)
-     - chain k of engine e
-     - ``clk``
-     - 2,104 each
+     - 2,123 for k = 0 and 2, 2,124 for k = 1 and 3
 
-That is 35,785 scan flops in 19 chains, from the chain lists of runs 34 and 35. Each stage drives
-the next from QN, and the inverters between stages come in pairs, so a chain of n flops returns its
-input inverted n times. The chains of 141 and 2,103 flops invert. A full load takes 2,104 shift
-cycles, 21.04 us at 100 MHz. The order of every chain is in the hand-off's chain lists (see `Scan
-chain lists`_).
+That is 36,131 scan flops in 19 chains, the spare flops included (see `Spare cells and metal-only
+changes`_), from the chain lists of the release build. Each stage drives the next from QN, and the
+inverters between stages come in pairs, so a chain of n flops returns its input inverted n times,
+and a chain of an odd number of flops inverts. A full load takes as many shift cycles as the
+longest chain has flops, 2,124 cycles or 21.24 us at 100 MHz. The order of every chain is in the
+hand-off's chain lists (see `Scan chain lists`_).
 
 The block has two modes, and its constraints cover both:
 
@@ -584,7 +603,7 @@ layout tool's scan commands, so the tool's database holds no scan chain records 
 holds no ``SCANCHAINS`` section. The lists also carry what SCANDEF has no field for, the clock gate
 of each flop and the inversion at each stage.
 
-The chains of the release layouts (runs 34 and 35) are these:
+The chains of the release 1.3 layouts are these:
 
 .. list-table::
    :header-rows: 1
@@ -599,34 +618,29 @@ The chains of the release layouts (runs 34 and 35) are these:
    * - 0, 1
      - ``clk``
      - rising
-     - 994
-     - true
+     - 1,006
+     - 0
      - the top's own
    * - 2
      - ``hclk``
      - rising
-     - 141
-     - inverted
+     - 143
+     - 1
      - the top's own
-   * - 3 + 4e + k, k = 0 or 2 (3 to 17)
+   * - 3 + 4e + k, k = 0 to 3 (3 to 18)
      - ``clk``
      - rising
-     - 2,103
-     - inverted
-     - chain k of ``u_engine``\ e
-   * - 3 + 4e + k, k = 1 or 3 (4 to 18)
-     - ``clk``
-     - rising
-     - 2,104
-     - true
+     - 2,123 for k = 0 and 2, 2,124 for k = 1 and 3
+     - 1 for k = 0 and 2, 0 for k = 1 and 3
      - chain k of ``u_engine``\ e
 
 Every chain runs from ``scan_in[i]`` to ``scan_out[i]`` of the same bit, and ``scan_en`` at 1
 selects shift for every flop. The lists hold no lockup latch. Between stages they hold buffers,
-many of them hold cells of the shift paths (28 of 47 in the engine, 120 of 259 at the top), and
-inverters, always two in a row (16 pairs in each engine and 9 in the top's own wiring), where
-synthesis or the timing repair took a stage through an inverter pair. Each ``flop`` record's
-inversion already counts them.
+many of them hold cells of the shift paths (44 of 74 in the engine's list and 204 of 571 in the
+top's, its engines included), and inverters, always two in a row (25 pairs in each engine and none
+in the top's own wiring), where synthesis or the timing repair took a stage through an inverter
+pair. Each ``flop`` record's inversion already counts them. Spare flops hang below no clock gate,
+so their ``group`` records name the clock port.
 
 Format
 ------
@@ -855,37 +869,267 @@ the drop in your bumps, package and chip grid is not part of it.
      - Limit at the measured peak
      - Run
    * - ``fbc_engine``
-     - 31.7 mW
-     - 0.257 % (VDD)
+     - 32.2 mW
+     - 0.300 % (VDD)
      - 0.6 %
-     - sign-off of run 34
+     - sign-off of the release build
    * - ``fbc_top`` with its four engines
-     - 139.7 mW
-     - 1.114 % (VSS)
+     - 143.3 mW
+     - 1.132 % (VSS)
      - 1.8 %
-     - sign-off of run 35
+     - sign-off of the release build
 
-The two drops add to 1.37 % against the 2.4 % that the specification allows at the measured peak
-(3 % at 1.25 times peak power). Two blocks draw about 279 mW at peak.
+The two drops add to 1.43 % against the 2.4 % that the specification allows at the measured peak
+(3 % at 1.25 times peak power). Two blocks draw about 287 mW at peak.
+
+Decap
+-----
+
+Every free site of the standard-cell rows holds decap or filler. The route stage fills the rows
+once, before detailed routing, with the kit's ``DECAPx1`` to ``DECAPx10`` cells of both threshold
+voltages, and with fillers at the end of each gap that no decap cell fits exactly. The detailed
+router therefore keeps its spacing to the decap, which stays to the final database. The ECO stage
+removes only the fillers, and in each round the decap that its new and resized cells need. That is
+the decap within one cell width of such a cell before legalization, and any that a legalized cell
+still overlaps. It then fills the rows again with fillers alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Decap cells
+     - Decap area (um2)
+   * - ``fbc_engine``
+     - 16,756
+     - 2,635.4
+   * - ``fbc_top``, outside the engines
+     - 19,188
+     - 5,464.5
+
+The counts come from the final stage's summary (``build/LEVEL/final/summary.txt``). The kit gives
+no Liberty view of its decap cells and no capacitance or leakage for them, so this guide claims no
+figure for what the decap does to dynamic drop or to leakage.
+
+Memories
+========
+
+The 42 memories are the kit's placeholders. Each engine holds six ``fakeregfile_64x64`` (the input
+buffer's four and the LL1 buffer's two) and four ``fakeregfile_128x64`` (the coefficient banks),
+and the top holds two ``fakeram_256x128``. A memory that replaces the kit's register files must
+hold its read word on its output while it is not read, until its next read, as the kit's models
+do. The wavelet takes these words from the memories one cycle after they appear, with no copy
+register ("Florissant-FBC specification", section "Timing budgets", and "Florissant-FBC design
+review", rows A7 and A8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 20 34
+
+   * - Module
+     - Signal
+     - Memories
+     - Word that must still be held
+   * - ``fbc_wavelet_level1``
+     - ``read_data`` into ``window`` rows 1 to 3 (and into ``last_row`` in the last row pair)
+     - input buffer, ``g_input_memory``
+     - the word of a slot's first read, in the slot's second cycle, in which only the memory of
+       window row 0 is read again
+   * - ``fbc_wavelet_level2``
+     - ``odd_read_data`` into ``odd_last``
+     - LL1 buffer, odd rows (``g_ll1_memory[1]``)
+     - the odd word of phase 1, in the next slot's phase 0, after a phase 2 without an odd read
+
+A memory whose output changes or turns unknown while it is not read corrupts the coefficients of
+these transforms. The project's simulations use the kit's models, which hold the word, so they
+cannot show such a memory's fault.
+
+Spare cells and metal-only changes
+==================================
+
+Both levels hold clusters of unused cells, so that a later change of logic can be made in the
+metal layers alone. Cluster ``spare_cNN`` holds the cells ``spare_cNN_KIND_I``, with KIND from the
+table below and I counted from 0 for each kind, and its tie cells ``spare_cNN_tielo_I``. A
+cluster's flops of a second clock carry that clock's name, as in ``spare_c05_sdfh_hclk_0``.
+
+Mix
+---
+
+Each cluster holds what a late change of logic most often needs. The reach rule puts the top's
+clusters along the spine and in both channels, far more of them for the top's cells than an
+engine has for its own, so a top cluster holds one cell of each kind, with two inverters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 12 44
+
+   * - Kind
+     - Cell (``_ASAP7_75t_L``)
+     - Engine
+     - Top
+     - Use
+   * - ``inv``
+     - ``INVx2``
+     - 4
+     - 2
+     - polarity
+   * - ``buf``
+     - ``BUFx4``
+     - 2
+     - 1
+     - drive
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - 1 each
+     - two-input gates of each kind
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - 2 each
+     - 1 each
+     - two-input gates of each kind
+   * - ``ao21``, ``oa21``
+     - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - 1 each
+     - a multiplexer or an enable
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - 1
+     - a multiplexer or an enable
+   * - ``xor2``
+     - ``XOR2x2``
+     - 2
+     - 1
+     - a compare or a parity bit
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - 1
+     - 1
+     - a constant 1
+   * - ``sdfh``
+     - ``SDFHx1``
+     - 4 for each clock
+     - 1 for each clock
+     - a register. It is the design's scan flop, without a reset pin, since every reset of the
+       design is synchronous
+   * - ``icg``
+     - ``ICGx1``
+     - 1
+     - 1
+     - a clock gate
+   * - ``tielo``
+     - ``TIELOx1``
+     - 3
+     - 2
+     - the low tie of up to 16 spare inputs of the cluster
+
+An engine cluster has 30 cells. A top cluster has 16, or 17 with the flop of a second clock.
+
+Places and clocks
+-----------------
+
+Every point of a standard-cell row lies within 20 um of a cluster, so a change finds spare cells
+within that distance of any logic. The flow plans the clusters at 18 um, which leaves 2 um for
+legalization. A square grid whose pitch is at most 18 um times the square root of two (25.5 um)
+covers the core, so every point of a square is within 18 um of its centre. Each square that holds a
+free row point, in a row and outside every block and its halo, gets one cluster at its free row
+point nearest the centre. A cluster is then added at each row point still out of reach, and a
+cluster that the others make redundant, as where squares share a narrow channel, is dropped. The
+cells of a cluster stand in rows of 5.4 um around its place. After legalization the place stage
+measures the distance from row points every 1 um along every fourth row to the nearest cluster's
+centre, and fails if one is over 20 um.
+
+A cluster takes spare flops of every clock that has registers within 20 um of it, and its clock
+gate takes the clock that most of those registers have. That clock comes first in the cluster's
+list, and its flops carry no clock name. Where no register is that near, the nearest register's
+clock serves. Every engine cluster is on ``clk``. At the top every cluster takes ``clk``, and the
+clusters near the register block at the south end of the spine take ``hclk`` as well. The place
+stage fails if a clock of the level (``clk`` in the engine, ``clk`` and ``hclk`` at the top) gets
+no spare flops. The spare flops and clock gates are joined to their clock before the tree is
+built, so the tree reaches them as it reaches every register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 10 10 10 14 13 32
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Area (um2)
+     - Share of placed standard-cell area
+     - Farthest row point
+     - Places and clocks
+   * - ``fbc_engine``
+     - 20
+     - 600
+     - 77.0
+     - 1.29 %
+     - 16.6 um
+     - ``build/fbc_engine/place/spares.txt``
+   * - ``fbc_top``
+     - 24
+     - 386
+     - 44.1
+     - 2.57 %
+     - 16.4 um
+     - ``build/fbc_top/place/spares.txt``
+
+Each ``spares.txt`` has one row per cluster with its planned place (``x_um``, ``y_um``), its
+clocks, the clock gate's first, and its cell count. The spare cell count includes the tie cells.
+The share is taken of the standard-cell area of the final layout, 5,989.9 um2 in the engine and
+1,715.8 um2 at the top.
+
+Connections
+-----------
+
+Every input of a combinational spare is tied low through a ``TIELOx1_ASAP7_75t_L`` that serves up
+to 16 inputs of its cluster, and every output is open. A spare flop has ``D`` tied low, ``SE`` on
+``scan_en``, ``CLK`` on its clock and ``SI`` in a chain, and its ``QN`` drives the next stage of
+that chain. A spare clock gate has ``CLK`` on its clock, ``ENA`` tied low, ``SE`` on ``scan_en``
+and ``GCLK`` open. Every spare cell, tie cell and tie net is dont_touch, so that repair and the ECO stage leave
+them alone. Combinational spares and ties are held from the moment they are placed, and spare
+flops and clock gates from just after the clock tree is built.
+
+The chains are stitched by place after the spares are added, so every spare flop stands in a
+chain of its own clock. The hand-off's chain lists include them (see `Scan chain lists`_), and the
+scan shift runs shift them. A change that uses a spare flop keeps its ``SI``, ``SE`` and ``CLK``,
+so full scan holds after it. A spare clock gate's test enable is already on ``scan_en``, so
+registers that a change puts behind it shift like every other register.
+
+Metal-only changes
+------------------
+
+A metal-only change keeps every cell, spare or not, in its place and changes only wires and vias.
+In outline, you disconnect the inputs of each spare that the change uses from its tie net, and
+connect those inputs and the spare's output to the logic by metal alone. Sign-off's frozen check
+then compares the changed layout with the released database. It keeps ``base_layers``, the same
+cells in the same places with the fill, and names the spare cells under ``except`` with the
+reason. Such a change cannot go through the ECO stage, because that stage repairs, legalizes and
+fills again. It needs a script of its own that routes the changed nets incrementally and does
+nothing else: no repair, no legalization, no new fill and no noise cures. The procedure itself,
+with its scripts and checks, comes with the next release.
 
 Open items and deviations
 =========================
 
 These are open:
 
-* The cell count is 139,721 routed cells (four engines of 32,951 and a top of 7,917, runs 34
-  and 35) against the planned 108,000, with ``NUM_STEPS`` already at its least value of 3. This
-  meets the release 1.2 target of 141,000. The 16-word output FIFO, the two-lane wavelet, the
-  coefficient writer and the scan flops that these units need are over the first plan
-  ("Florissant-FBC specification", section "Size"). Hold repair leaves 624 cells in each engine
-  and 822 at the top, within the aim of about 1,500 and 1,000.
-* Hold at FF is met with little to spare: the block's worst hold slack is +5.3 ps and the
-  engine's +5.1 ps, against the 5 ps that the release keeps, because the ECO stage repairs to
+* The cell count is 145,639 routed cells (four engines of 33,509 and a top of 11,603), spare
+  cells and noise cure buffers included, against the planned 108,000, with ``NUM_STEPS`` already
+  at its least value of 3. Release 1.2 had 139,721 (four engines of 32,951 and a top of 7,917,
+  runs 34 and 35), within its target of 141,000. The 16-word output FIFO, the two-lane wavelet,
+  the coefficient writer and the scan flops that these units need are over the first plan
+  ("Florissant-FBC specification", section "Size"). Hold repair leaves 622 cells in each engine
+  and 910 at the top (release 1.2: 624 and 822), against the aim of about 1,500 and 1,000. The
+  top's rise follows the noise cure step on global routes, whose resizes left hold short at the
+  staging memories, so that hold is repaired there too.
+* Hold at FF is met with little to spare: the block's worst hold slack is +5.8 ps and the
+  engine's +5.5 ps, against the 5 ps that the release keeps, because the ECO stage repairs to
   that margin on sign-off's own extraction and no further.
-* The top's Liberty views are up to 2.9 ps optimistic at SS against the flat netlists, where the
-  view comparisons allow 2.0 ps, on ``scan_in`` and ``scan_out`` bits 3 to 10 and in the earliest
-  ``clk`` latency (see `Views`_). A buffer at the engine's ``clk`` pin would end it and is not
-  built in this release.
+* No metal-only change has been made or checked on the spare cells. The procedure comes with the
+  next release (see `Spare cells and metal-only changes`_).
 * Some mutants survive the testbench, each for a stated reason. They are listed in "Runs",
   record "Gate-level runs of the top".
 

@@ -394,6 +394,17 @@ The output FIFO holds 16 complete words plus the packer's partial word. The word
 block start a new word, and a pair never spans two blocks because every block is an even
 number of words.
 
+The FIFO reads the second word of a popped pair from its slot in the cycle after the pop, so a
+push must never meet a full FIFO. The terms of the rate controller hold the FIFO and the packer
+to at most 1,919 bits after a group has entered, that is 7 pairs and 127 bits, so at most 7 of
+the 8 pair slots are full. Sixteen complete words can be present only in a drain cycle, and
+there the entering group is pushed at the same edge as the pop, so the pair count never reaches
+8. The coder's unit bench reaches this bound ("Top-level testbench", section "Output FIFO
+fill"). Its block has 34 zero groups, then one group of 170 bits (137 bits with 5 or 6
+candidates), and then in every group the longest code that Lim(g) allows. The FIFO then holds 7
+pairs from group 42 and 1,918 bits (1,919) after group 50, where the tiles of the other runs fill
+at most 5 pairs.
+
 Byte order
 ----------
 
@@ -518,12 +529,17 @@ Clock        func mode   shift mode       Use
 ``hclk``     400 MHz     100 MHz          AHB-Lite registers, irq
 ============ =========== ================ ==========================================
 
-The two clocks are asynchronous. The top's clock tree drives the spine's registers and the four
-engine clock pins, and delays the register branches to match the engine pin arrival plus the
-engine's own insertion delay, which the engine's timing view gives. The staging memories hang
-on the register tree. Inside an engine the register files' clock buffers are fed from the root of
-the tree, about 60 ps ahead of the registers at FF and 110 ps at SS, so that the tree and not
-hold cells meets their 50 ps input hold.
+The two clocks are asynchronous. Each clock pin of either level (``clk`` of the engine, ``clk``
+and ``hclk`` of the top) drives a ``BUFx16f_ASAP7_75t_L`` placed next to it, and the level's tree
+is built below that buffer. A timing view gives the net behind a clock pin as lumped pin
+capacitance, which the level above drives as if its wire had no resistance, so the buffer keeps
+the wire from the pin to the tree's root inside the view's arcs. The top's clock tree drives the
+spine's registers and the four engine clock pins, and delays the register branches to match the
+engine pin arrival plus the engine's own insertion delay, pin buffer included, which the engine's
+timing view gives. The staging memories hang on the register tree. Inside an engine the register
+files' clock buffers are fed from the root of the tree, the pin buffer, about 60 ps ahead of the
+registers at FF and 110 ps at SS, so that the tree and not hold cells meets their 50 ps input
+hold.
 
 Resets
 ------
@@ -601,6 +617,22 @@ The ten memories take about 2,530 um2 of an engine's 10,000 um2. At 56 % of the 
 first placement replaces. Two engines side by side take 200 um of the top's width and leave
 about 45 um for the spine, which takes the two staging memories side by side (33.4 um).
 
+Both levels hold clusters of spare cells, so that a later change of logic can be made in metal
+alone. Every point of a standard-cell row lies within 20 um of a cluster, which the flow plans at
+18 um to leave room for legalization. An engine cluster holds 21 gates, a tie-high cell, four
+scan flops and a clock gate. A top cluster holds 11 gates, a tie-high cell, a scan flop of each
+clock that has registers near it and a clock gate. Spare data inputs are tied low through shared
+tie cells and spare outputs are open, and the spare flops stand in the scan chains of their clock.
+The mix, the places and the use in a metal-only change are given in "Florissant-FBC
+integration", section "Spare cells and metal-only changes".
+
+The layout flow cures nets that switching neighbours may disturb in three classes: resets, inputs
+of hardened blocks and wires over hardened blocks. The clock nets are held during the cure steps,
+because the trees are balanced without cure buffers. The layout tool's sign-off aim, which would
+time every step as sign-off is expected to, stays off, because it would part the layout's slack
+from sign-off's own. The cures that go by timing windows or by clocks out of step need that aim,
+so they are not made.
+
 Power
 =====
 
@@ -619,6 +651,12 @@ and 1.8 % at the top, from the bumps to the engine pins.
 The IR analysis takes these memory powers at 1.0 GHz: 1.5 mW per 64x64, 2.0 mW per 128x64 and
 3.5 mW per 256x128. An engine's memories then draw 17 mW, the staging memories 7 mW and all 42
 memories 75 mW.
+
+The free sites of the standard-cell rows hold the kit's decap cells (``DECAPx1`` to
+``DECAPx10``), placed once before detailed routing, with fillers where no decap cell fits. The
+decap stays to the final layout, except where a cell that the ECO stage adds or resizes needs its
+sites. The kit gives no Liberty view of its decap cells, so no capacitance or leakage is claimed
+for them.
 
 Timing budgets
 ==============
@@ -787,6 +825,12 @@ of the run records), and the release 1.1 figures stand beside them.
      - **157,277**
      - **139,721**
      -
+
+Release 1.3 (layout runs 39 and 40) keeps these netlists and adds spare cells, noise cure cells
+and the clock port buffers. An engine then places 33,509 cells, of which 600 are spares, 1 is a
+noise cure cell and 622 are hold cells, and the top 11,603, of which 386 are spares, 2,699 noise
+cure cells and 910 hold cells. The five levels place 145,639 cells, and 140,150 without the spares
+and the cure cells. The units' own cells stand in the run record "Area census".
 
 Hold is repaired with a 2 ps margin after the clock tree, and an ECO stage on the extracted
 wires pads only the endpoints that still miss. Logic that synthesis moves across module borders
