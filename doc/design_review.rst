@@ -310,3 +310,212 @@ with no difference.
      - low
      - Refreshed from the draw of the release 1.2 RTL.
      - sign-off's mutant check
+
+Base for metal-only changes of release 1.3
+==========================================
+
+Release 1.2 signed off at both levels, but it was no base for a change made in the metal layers
+alone: neither level held spare cells, the top's timing views were up to 2.93 ps optimistic
+against its netlists, the layout turned off the layout tool's cures of nets that switching
+neighbours may throw, and the fill held no decap. Release 1.3 keeps the RTL of commit 2c388b0, the
+locked testbench and both outlines, and changes the layout alone. Runs are those of "Runs".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 20 22 22
+
+   * - Id
+     - Change
+     - Cause
+     - Risk
+     - Check
+   * - C1
+     - A BUFx16f stands at each clock pin (the engine's ``clk``, the top's ``clk`` and ``hclk``)
+       and is the root of its tree. The root buffer that the tree builder sets ahead of it goes.
+     - The engine's view lumped some 60 um of wire from its ``clk`` pin to the tree's root into
+       the pin's capacitance, so the top's views were up to 2.93 ps optimistic.
+     - one more stage at the pin; the register files' lead, which is taken from the root
+     - ``make func-view-compare``, ``make shift-view-compare``; sign-off's clocks and slack
+       checks
+   * - C2
+     - The layout tool's noise cures are on. Each design repair runs first with them held off,
+       then as a cure step with the clock nets held, whose added cells each stage lists.
+     - No check of the project or of sign-off analyses crosstalk or glitches, so the cures of
+       resets, inputs of hardened blocks and wires over them stand in.
+     - about 2,700 buffers at the top and 900 resized cells; hold before detailed routing
+     - the stages' cure lists, ``make area-census``, ``make power-split``; sign-off's slack and
+       electrical checks
+   * - C3
+     - The top repairs hold on global routes.
+     - The cure step resized cells into the staging memories and left hold 44 ps short before
+       detailed routing (run 38).
+     - more hold cells
+     - the route stage's floor; hold cells against release 1.2
+   * - C4
+     - Spare clusters on a grid over each level, every standard-cell row point within 20 um of
+       one, in the scan chains of their clocks.
+     - No change after tape-out could be made in the metal layers alone.
+     - extra registers in equivalence, the chains and the tree; area
+     - the placement stage's reach check; ``make scan-shift-engine``, ``make scan-shift-top``;
+       sign-off's equiv, rtl, structure, constrained and clocks checks; ``make area-census``
+   * - C5
+     - Decap in the free sites before detailed routing, kept through the ECO stage, which takes
+       out only fillers and the decap that its new cells need.
+     - The fill held no decap, and the ECO stage's filler removal took every spacer.
+     - spacing to wires; cells legalized onto decap
+     - router markers; sign-off's drc, lvs and placement checks; the ECO stage's report
+   * - C6
+     - The coder's unit bench fills the output FIFO as far as the rate controller's bound
+       allows, and reports its fill.
+     - No run filled the FIFO past 5 of its 8 pairs, while its second-word read rests on the
+       bound.
+     - none functional
+     - ``tb/unit/run_coder_unit.sh`` (7 of 8 pairs; an enlarged bound fails it)
+   * - C7
+     - The integration guide requires any memory that replaces the kit's register files to hold
+       its read word while it is not read, with the words that rely on it.
+     - Review rows A7 and A8 rest on it.
+     - none in this layout
+     - \-
+
+Five points of the order for this release were corrected before it was given. Each stands in the
+layout as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Point
+     - As built
+     - Run that covers it
+   * - Spare registers are clocked from the tree
+     - Spare flops and clock gates join their clock before the tree, stay free for the tree
+       builder, and are held after it.
+     - runs 39 and 40, clock tree stage ("spare registers and clock gates held after the tree")
+   * - Decap is kept through the ECO stage
+     - The ECO stage removes fillers only, and the decap that new, resized or shifted cells
+       overlap.
+     - runs 39 and 40, ECO stage ("decap cells removed")
+   * - Spare flops stand in the chains
+     - The chains are stitched after the spares are placed, with ``scan_en`` on every spare's
+       ``SE``.
+     - ``make scan-shift-engine`` and ``make scan-shift-top`` on runs 39 and 40
+   * - The cures cover three classes
+     - Without the tool's sign-off aim, the cures take resets, inputs of hardened blocks and wires
+       over hardened blocks. The aim and the cures that need it stay off.
+     - runs 39 and 40, route stage
+   * - Cure buffers are counted from the flow's list
+     - Each stage writes the cells of its cure steps to ``noise_cures.tsv``, which the census and
+       the power split read.
+     - ``make area-census`` and ``make power-split`` on runs 39 and 40
+
+The plan was then reviewed against the flow's scripts and the logs of the first engine build (run
+37) and of the top's first placement. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 28 19
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Check
+   * - W1
+     - The top's placement failed: the clock of most registers around a cluster was never
+       ``hclk``, since the register block's flops are a minority near it.
+     - high
+     - A cluster takes spare flops of every clock that has registers within its reach.
+     - run 40, placement stage (two ``hclk`` spare flops)
+   * - W2
+     - The tree builder set a root buffer of its own ahead of the clock port's buffer, which
+       added a stage at the pin.
+     - high
+     - The clock tree stage removes that buffer, so the port's buffer is the root.
+     - runs 39 and 40 ("tree roots ahead of the clock port buffers removed")
+   * - W3
+     - With the port's buffer taken as the port, the register files' feeders climbed one stage
+       less than in release 1.2.
+     - high
+     - The port's buffer is the tree's root, and the feeders take its output, as they took the
+       root's in release 1.2.
+     - run 39, clock tree stage (10 feeders, 8 buffers kept as loads, 9 removed)
+   * - W4
+     - The cure list held added cells only, though the cure step also resizes cells.
+     - medium
+     - Each cure step adds a line with its counts of resized and removed cells.
+     - the stages' ``noise_cures.tsv``
+   * - W5
+     - The cures stay on outside the cure step, in the tree builder, timing repair and routing,
+       whose cells are in no list.
+     - medium
+     - Kept, since the order puts the cures into every step's settings. What those steps add
+       carries the names of timing and hold repair and is counted there.
+     - ``tools/README.rst``
+   * - W6
+     - The top's clusters had no AO22, so a mux for an enabled spare register could not be made
+       there.
+     - medium
+     - AO22x1 added to the top's mix.
+     - run 40
+   * - W7
+     - Cells that legalization shifted could be left on decap.
+     - medium
+     - Decap under shifted cells is removed too, before the placement check.
+     - runs 39 and 40, ECO stage
+   * - W8
+     - Decap was matched to a new cell by the lower edge of its row, which misses a cell placed
+       off a row.
+     - medium
+     - Decap is matched by the rows that a cell's box reaches, and the new cells' legalization
+       distance is reported.
+     - runs 39 and 40, ECO stage
+   * - W9
+     - Spares stayed movable after the reach check.
+     - medium
+     - They are fixed where they stand once the check passes.
+     - runs 39 and 40
+   * - W10
+     - A metal-only change cannot go through the ECO stage, which repairs, legalizes and fills.
+     - medium
+     - The integration guide says that such a change needs a script of its own.
+     - \-
+   * - W11
+     - The reach is a straight distance to a cluster's centre, and wire runs along the axes.
+     - low
+     - Kept, as the order gives it. The farthest row point's distance is reported, and a reach
+       along the axes would need about twice the clusters.
+     - placement stage ("spare reach")
+   * - W12
+     - Row points were sampled by row object, which skips segments of a row cut by a block.
+     - low
+     - Sampled by row height instead.
+     - runs 39 and 40
+   * - W13
+     - A row point on the core's east edge fell into a grid square outside the grid.
+     - low
+     - The square index is clamped to the grid.
+     - runs 39 and 40
+   * - W14
+     - The spare clock gate's test enable was tied low, so a register put behind it would stop
+       in shift mode.
+     - low
+     - ``SE`` is on ``scan_en``.
+     - runs 39 and 40
+   * - W15
+     - Only the nets typed as clocks were held during the cure step, which leaves gated clock nets
+       free before the tree.
+     - low
+     - Every net of the clock networks, traced from the clock ports, is held.
+     - runs 39 and 40 ("clock nets held")
+   * - W16
+     - The buffer insertion command appended numbers to the clock port buffer's names.
+     - low
+     - The buffer is made by name.
+     - runs 39 and 40
+   * - W17
+     - The top's spares came to 3.3 % of its placed cells' area at placement, over the 3 % asked.
+     - low
+     - Kept: the reach sets the clusters, and the cure and hold cells take the top to 2.6 % of
+       its routed cells' area.
+     - ``make area-census``
