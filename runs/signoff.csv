@@ -3,32 +3,32 @@ fbc_engine,bench_in_pixels_per_kcycle,8000
 fbc_engine,bench_out_bytes_per_kcycle,16000
 fbc_engine,bench_steady_end_ns,1716
 fbc_engine,bench_steady_start_ns,692
-fbc_engine,cell_area_um2,5916.99
+fbc_engine,cell_area_um2,5989.92
 fbc_engine,core_area_um2,13291.8
 fbc_engine,die_area_um2,13794.5
 fbc_engine,excepted_endpoints,0
 fbc_engine,exceptions,2
-fbc_engine,hold_slack_ns,0.005068
+fbc_engine,hold_slack_ns,0.005459
 fbc_engine,period_ns,1
-fbc_engine,power_mw,31.7056
-fbc_engine,setup_slack_ns,0.035319
+fbc_engine,power_mw,32.1881
+fbc_engine,setup_slack_ns,0.05066
 fbc_engine,synth_cells,29585
-fbc_engine,timed_endpoints,35800
-fbc_engine,wire_length_um,250826
+fbc_engine,timed_endpoints,35960
+fbc_engine,wire_length_um,251309
 fbc_top,bench_in_pixels_per_kcycle,8000
 fbc_top,bench_out_bytes_per_kcycle,16000
 fbc_top,bench_steady_end_ns,1716
 fbc_top,bench_steady_start_ns,692
-fbc_top,cell_area_um2,1313.51
+fbc_top,cell_area_um2,1715.77
 fbc_top,core_area_um2,67372.4
 fbc_top,die_area_um2,68501.7
 fbc_top,excepted_endpoints,1614
 fbc_top,exceptions,14
-fbc_top,hold_slack_ns,0.005276
+fbc_top,hold_slack_ns,0.005755
 fbc_top,max_delays_ns,11
 fbc_top,period_ns,1
-fbc_top,power_mw,139.712
-fbc_top,setup_slack_ns,0.12793
+fbc_top,power_mw,143.346
+fbc_top,setup_slack_ns,0.114997
 fbc_top,synth_cells,5180
-fbc_top,timed_endpoints,12030
-fbc_top,wire_length_um,178341
+fbc_top,timed_endpoints,12082
+fbc_top,wire_length_um,207559

@@ -257,3 +257,33 @@ at the register files, is below it). Each figure is the worst over the paths of 
 second combinational input to one output behind a worse one would not be seen. The memories'
 10 % derates are in neither side. The top's netlist sessions take about 15 minutes, most of it in
 the search from each of the 357 inputs.
+
+Release 1.3
+-----------
+
+Release 1.2's top views were up to 2.93 ps optimistic, because the engine's view lumped the wire
+from its ``clk`` pin to the tree's root into the pin's capacitance. Release 1.3 puts a buffer at
+each clock pin and makes it the root of its tree (design review table, row C1), so that wire lies
+inside the view's arcs. The comparisons of runs 39 and 40 passed at both levels, in both modes and
+at both corners, with the tolerance of 2.0 ps unchanged. The largest optimism of any figure but
+the period and pulse width, with the port where it occurs:
+
+========== ===== ====== ========================================== ==========================================
+Level      Mode  Corner Release 1.2 (runs 34 and 35)               Release 1.3 (runs 39 and 40)
+========== ===== ====== ========================================== ==========================================
+fbc_engine func  SS     0.1 ps, ``out_tile[12]`` earliest          0.2 ps, ``out_data[0]`` earliest
+fbc_engine func  FF     0.1 ps, ``in_tile[13]`` hold               0.1 ps, ``in_data[59]`` setup
+fbc_engine shift SS     0.1 ps, ``scan_in[2]`` setup               0.1 ps, ``scan_in[1]`` hold
+fbc_engine shift FF     0.0 ps                                     0.0 ps
+fbc_top    func  SS     2.9 ps, ``scan_out[7]`` earliest (fail)    1.9 ps, ``axi_wvalid`` earliest
+fbc_top    func  FF     2.1 ps, ``scan_out[5]`` earliest (fail)    0.6 ps, ``rs_ready`` earliest
+fbc_top    shift SS     2.9 ps, ``scan_out[7]`` earliest (fail)    0.2 ps, ``scan_in[4]`` hold
+fbc_top    shift FF     2.1 ps, ``scan_out[5]`` earliest (fail)    0.1 ps, ``scan_out[11]`` earliest
+========== ===== ====== ========================================== ==========================================
+
+The chains through the engines now agree within 0.2 ps, and the ``clk`` latency of the top's view
+within 0.1 ps. The largest optimism left, 1.9 ps at ``axi_wvalid``'s earliest delay at SS, lies at
+the write master and not at the engines, and is under the tolerance by 0.1 ps::
+
+    view compare fbc_top func SS: PASS, 618 ports, 1154 figures compared, 47 ports without timing on both sides, 0 failed
+    view compare fbc_top shift SS: PASS, 38 ports, 76 figures compared, 0 ports without timing on both sides, 76 netlist path ends checked against the chain list, 0 failed
