@@ -52,6 +52,10 @@ SPARE_PREFIX = "spare_"
 SPARE_NAME = re.compile(r"spare_c(\d+)_")
 SPARE_KINDS = ["scan flops", "flops without scan", "clock gates", "logic", "tie cells"]
 CLOCK_PIN = re.compile(r"clock_pin_(.+)$")
+
+# Spares that a metal-only change connected, as its patch lists them
+USED_SPARES = "used spare cells"
+USED_SPARE_COLUMNS = ["gate", "spare", "master"]
 DECAP = re.compile(r"DECAP.*_ASAP7_75t_")
 CURE_HEADER = ["step", "instance", "master"]
 
@@ -131,6 +135,46 @@ def read_cure_lists(paths):
         if not header:
             raise InputError(f"noise cure list {path} has no header line")
     return cures
+
+
+# Spares that a patch uses, one tab-separated line each under a header that names at least the
+# gate, spare and master columns
+def read_used_spares(path):
+    if not os.path.isfile(path):
+        raise InputError(f"missing list of used spares: {path}")
+    used = {}
+    header = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.rstrip("\n")
+            if text.startswith("#"):
+                continue
+            fields = text.split("\t")
+            if header is None:
+                if not all(column in fields for column in USED_SPARE_COLUMNS):
+                    raise InputError(f"unparsed used spare line {path}:{number}: {text} "
+                                     f"(the header must come first and name {', '.join(USED_SPARE_COLUMNS)})")
+                header = fields
+                continue
+            if len(fields) != len(header) or not all(field and field == field.strip() for field in fields):
+                raise InputError(f"unparsed used spare line {path}:{number}: {text}")
+            row = dict(zip(header, fields))
+            name = row["spare"].replace("\\", "")
+            if not name.startswith(SPARE_PREFIX):
+                raise InputError(f"used spare {name} at {path}:{number} is not named as a spare cell")
+            if name in used:
+                raise InputError(f"used spare {name} listed twice in {path}")
+            used[name] = (row["gate"], row["master"])
+    if not used:
+        raise InputError(f"list of used spares {path} names no spare")
+    return used
+
+
+def routed_class_names(used_spares):
+    if not used_spares:
+        return ROUTED_CLASSES
+    index = ROUTED_CLASSES.index("spare cells") + 1
+    return ROUTED_CLASSES[:index] + [USED_SPARES] + ROUTED_CLASSES[index:]
 
 
 # Liberty: area and output pins of every cell
@@ -457,18 +501,22 @@ def grouped(value):
 
 # Census tables in reStructuredText for the run record
 def write_rst(arguments, level, classes, class_area, spare_rows, cure_rows, clock_pins, placed_rows,
-              apart, apart_area):
+              apart, apart_area, used_rows):
     name = {"fbc_engine": "Engine", "fbc_top": "Top"}[level]
     run = arguments.run or "unnamed run"
     layout = os.path.join(*os.path.abspath(arguments.def_file).split(os.sep)[-3:])
     lines = [f".. Written by make area-census from {run} ({layout})", ""]
     rows = [[cell_class[0].upper() + cell_class[1:], grouped(classes[cell_class]),
-             grouped(class_area[cell_class])] for cell_class in ROUTED_CLASSES
-            if classes[cell_class] or cell_class in ("spare cells", "noise cures")]
+             grouped(class_area[cell_class])] for cell_class in routed_class_names(used_rows)
+            if classes[cell_class] or cell_class in ("spare cells", USED_SPARES, "noise cures")]
     rows.append(["Total", grouped(sum(classes.values())), grouped(sum(class_area.values()))])
     lines += rst_table(rows, [f"{name} class, {run}", "Routed cells", "Routed um2"], total=True) + [""]
     rows = [[row[0][0].upper() + row[0][1:], grouped(row[1]), grouped(row[2])] for row in spare_rows]
     lines += rst_table(rows, [f"{name} spare cells, {run}", "Cells", "um2"], total=True) + [""]
+    if used_rows:
+        rows = [[f"``{row[0]}``", f"``{row[1]}``", row[2], row[4]] for row in used_rows[:-1]]
+        rows.append(["Total", "", "", used_rows[-1][4]])
+        lines += rst_table(rows, [f"{name} used spare cells, {run}", "Gate", "Master", "um2"], total=True) + [""]
     if arguments.no_cure_lists:
         lines += [f"{name}, {run}: no noise cure lists were read (``--no-cure-lists``).", ""]
     else:
@@ -507,6 +555,7 @@ def main():
     parser.add_argument("--layout-tool", default="openroad -python -exit -no_splash -threads 4")
     parser.add_argument("--cure-lists", nargs="+", default=[])
     parser.add_argument("--no-cure-lists", action="store_true")
+    parser.add_argument("--used-spares", help="spares that a metal-only change uses, counted as a class of their own")
     parser.add_argument("--run", default="")
     parser.add_argument("--out")
     parser.add_argument("--rst")
@@ -541,6 +590,13 @@ def main():
     else:
         print(f"area census: {level}: {len(cures)} noise cures listed in {len(arguments.cure_lists)} lists",
               flush=True)
+    used_spares = {}
+    if arguments.used_spares:
+        try:
+            used_spares = read_used_spares(arguments.used_spares)
+        except InputError as error:
+            fail(str(error))
+        print(f"area census: {level}: {len(used_spares)} used spares listed in {arguments.used_spares}", flush=True)
 
     # Read the libraries and the netlist
     print(f"area census: {level}: reading {len(arguments.liberty)} Liberty files", flush=True)
@@ -626,7 +682,7 @@ def main():
         if name.startswith(SPARE_PREFIX):
             if name in cures:
                 fail(f"spare cell {name} is also listed as a noise cure in {cures[name][2]}")
-            cell_class = "spare cells"
+            cell_class = USED_SPARES if name in used_spares else "spare cells"
             spares[name] = (spare_kind(master), master, areas[master])
         elif name in cures:
             cell_class = "noise cures"
@@ -656,6 +712,13 @@ def main():
             else:
                 unit = LAYOUT_UNIT
         routed[name] = (unit, cell_class, areas[master])
+
+    # Hold the list of used spares to the layout
+    for name, (gate, master) in sorted(used_spares.items()):
+        if name not in spares:
+            fail(f"used spare {name} ({gate}) is not a placed spare cell of the routed layout")
+        if spares[name][1] != master:
+            fail(f"used spare {name} ({gate}) is {spares[name][1]} in the routed layout, listed as {master}")
 
     # Hold the layout's totals to its own summary
     placed_reported, placed_area_reported = read_figure(arguments.layout_summary,
@@ -690,7 +753,7 @@ def main():
 
     synth_classes, synth_class_area = totals(synth, 1)
     routed_classes, routed_class_area = totals(routed, 1)
-    class_names = list(dict.fromkeys(SYNTH_CLASSES + ROUTED_CLASSES))
+    class_names = list(dict.fromkeys(SYNTH_CLASSES + routed_class_names(used_spares)))
     rows = [[name, synth_classes[name], f"{synth_class_area[name]:.1f}", routed_classes[name],
              f"{routed_class_area[name]:.1f}"] for name in class_names]
     rows.append(["total", len(synth), f"{synth_area:.1f}", len(routed),
@@ -722,6 +785,18 @@ def main():
     report += [f"Spare cells by kind: {len(spares)} cells in {len(clusters)} clusters"
                + (f", {len(unnamed)} without a cluster number" if unnamed else ""),
                table(spare_rows, ["kind", "cells", "um2"]), ""]
+
+    # Spares that the change uses
+    # They stay in the table above, which counts every spare that the layout placed.
+    used_rows = []
+    if used_spares:
+        used_rows = [[name, gate, spares[name][1], spares[name][0], f"{spares[name][2]:.2f}"]
+                     for name, (gate, _) in sorted(used_spares.items())]
+        used_area = sum(spares[name][2] for name in used_spares)
+        used_rows.append(["total", "", "", "", f"{used_area:.2f}"])
+        report += [f"Used spare cells: {len(used_spares)} of {len(spares)} spares ({used_area:.1f} um2), "
+                   f"listed in {arguments.used_spares}",
+                   table(used_rows, ["spare", "gate", "master", "kind", "um2"]), ""]
 
     # Noise cures against the final layout
     standing = {name: cure for name, cure in cures.items() if name in routed}
@@ -759,6 +834,8 @@ def main():
                    ["without spare cells"] + placed(set(spares)),
                    ["without noise cures"] + placed(cure_names),
                    ["without spare cells and noise cures"] + placed(set(spares) | cure_names)]
+    if used_spares:
+        placed_rows.insert(2, ["without unused spare cells"] + placed(set(spares) - set(used_spares)))
     report += ["Placed cells (footprint from LEF)", table(placed_rows, ["", "cells", "um2"]), ""]
 
     # Unit by class of the routed layout
@@ -768,7 +845,7 @@ def main():
         matrix[(unit, cell_class)][1] += area
     rows = []
     for unit in unit_names:
-        for name in ROUTED_CLASSES:
+        for name in routed_class_names(used_spares):
             if (unit, name) in matrix:
                 rows.append([unit, name, matrix[(unit, name)][0], f"{matrix[(unit, name)][1]:.1f}"])
     report += ["Routed cells by unit and class", table(rows, ["unit", "class", "cells", "um2"]), ""]
@@ -861,7 +938,7 @@ def main():
     # Tables for the run record
     if arguments.rst:
         write_rst(arguments, level, routed_classes, routed_class_area, spare_rows, cure_rows, clock_pins,
-                  placed_rows, apart, apart_area)
+                  placed_rows, apart, apart_area, used_rows)
         print(f"area census: {level}: {arguments.rst}")
 
     # Verdict
@@ -875,7 +952,10 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as out:
         out.write("\n".join(report) + "\n")
-    print(f"area census: {level}: spare cells {len(spares)} ({sum(spare_area.values()):.1f} um2), noise cures "
+    used_text = (f" of which {len(used_spares)} used ({sum(spares[name][2] for name in used_spares):.1f} um2)"
+                 if used_spares else "")
+    print(f"area census: {level}: spare cells {len(spares)} ({sum(spare_area.values()):.1f} um2){used_text}, "
+          "noise cures "
           + ("not read" if arguments.no_cure_lists else f"{len(standing)} in layout and {cures_removed} removed")
           + f", clock pin buffers {len(clock_pins)}, decap cells {decap[0]} ({decap[1]:.1f} um2)")
     for passed, text in checks:

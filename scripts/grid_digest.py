@@ -101,8 +101,22 @@ def combined(found):
     return sha256("".join(f"{found[key]}  {key}\n" for key in sorted(found)).encode())
 
 
-def read_run(folder, level):
-    path = Path(folder) / level / "report.json"
+# Final DEF among a run's inputs
+# A run that also reads another layout of the level, such as the base of a metal-only change, lists
+# more than one DEF of the level. The one that the run's configuration names under [files] is then
+# taken.
+def layout_defs(report, names):
+    if len(names) < 2:
+        return names
+    config = Path(__file__).resolve().parents[1] / "signoff" / f"{report.get('name')}.toml"
+    if not config.is_file():
+        return names
+    named = tomllib.loads(config.read_text()).get("files", {}).get("def")
+    return [name for name in names if name == named]
+
+
+def read_run(folder, level, run_folder):
+    path = Path(folder) / run_folder / "report.json"
     if not path.is_file():
         raise InputError(f"missing input {path}")
     report = json.loads(path.read_text())
@@ -119,23 +133,31 @@ def read_run(folder, level):
             drops[match.group(1)] = float(value.group(1))
     if sorted(drops) != ["VDD", "VSS"]:
         raise InputError(f"{path}: cannot read the drop of both rails")
-    defs = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(f"/{level}.def")]
+    names = layout_defs(report, [name for name in report.get("inputs", {}) if name.endswith(f"/{level}.def")])
+    defs = [report["inputs"][name] for name in names]
     if len(defs) != 1 or "power_mw" not in report.get("figures", {}):
         raise InputError(f"{path}: no DEF digest or power figure")
     return {"def_sha256": defs[0], "power_mw": report["figures"]["power_mw"], "drops": drops}
 
 
 def record(args):
+    # Read the runs
+    # A run whose sign-off folder is not the level's own, such as a metal-only change of the level,
+    # gives that folder as a fourth field.
     runs = []
     for entry in args.run:
-        match = re.fullmatch(r"(\w+)=(\d+):([0-9a-f]{7,40})", entry)
+        match = re.fullmatch(r"(\w+)=(\d+):([0-9a-f]{7,40})(?::(\w+))?", entry)
         if not match:
-            raise InputError(f"--run {entry}: expected LEVEL=RUN:COMMIT")
-        runs.append((match.group(1), int(match.group(2)), match.group(3)))
+            raise InputError(f"--run {entry}: expected LEVEL=RUN:COMMIT or LEVEL=RUN:COMMIT:FOLDER")
+        runs.append((match.group(1), int(match.group(2)), match.group(3), match.group(4) or match.group(1)))
+    numbers = [number for _, number, _, _ in runs]
+    folders = [run_folder for _, _, _, run_folder in runs]
+    if len(set(numbers)) != len(numbers) or len(set(folders)) != len(folders):
+        raise InputError("each recorded run needs a number and a sign-off folder of its own")
 
     # Every run's commit must give the same grid inputs
     found = None
-    for level, number, commit in runs:
+    for level, number, commit, _ in runs:
         print(f"grid-record: reading the grid inputs of {level} run {number} at commit {commit}", flush=True)
         these = digests(reader(args.root, commit))
         if found is not None and these != found:
@@ -147,10 +169,12 @@ def record(args):
              "do not edit",
              f'rule = "{RULE}"',
              f'all = "{combined(found)}"', ""]
-    for level, number, commit in runs:
-        run = read_run(args.signoff, level)
-        lines += ["[[run]]", f'level = "{level}"', f"run = {number}", f'commit = "{commit}"',
-                  f'def_sha256 = "{run["def_sha256"]}"', f"power_mw = {run['power_mw']:.3f}",
+    for level, number, commit, run_folder in runs:
+        run = read_run(args.signoff, level, run_folder)
+        lines += ["[[run]]", f'level = "{level}"', f"run = {number}", f'commit = "{commit}"']
+        if run_folder != level:
+            lines.append(f'signoff = "{run_folder}"')
+        lines += [f'def_sha256 = "{run["def_sha256"]}"', f"power_mw = {run['power_mw']:.3f}",
                   f"ir_drop_pct = {{ VDD = {run['drops']['VDD']}, VSS = {run['drops']['VSS']} }}", ""]
         print(f"grid-record: {level} run {number}: ir passed, VDD {run['drops']['VDD']} %, "
               f"VSS {run['drops']['VSS']} % at {run['power_mw']:.2f} mW", flush=True)
@@ -170,6 +194,9 @@ def check(args):
         raise InputError(f"{path}: no inputs, digest or runs")
     if combined(recorded["inputs"]) != recorded["all"]:
         raise InputError(f"{path}: its digest does not match its own inputs")
+    folders = [run.get("signoff", run.get("level")) for run in recorded["run"]]
+    if len(set(folders)) != len(folders):
+        raise InputError(f"{path}: two runs read the same sign-off folder")
     where = f"commit {args.commit}" if args.commit else f"the tree at {args.root}"
     print(f"grid-check: reading the grid inputs of {where}", flush=True)
     found = digests(reader(args.root, args.commit))
@@ -198,7 +225,9 @@ def main():
     parser.add_argument("--record", required=True, help="the digest record")
     parser.add_argument("--root", default=".", help="repository root")
     parser.add_argument("--commit", help="check the inputs of this commit instead of the tree")
-    parser.add_argument("--run", action="append", default=[], help="LEVEL=RUN:COMMIT of a run to record")
+    parser.add_argument("--run", action="append", default=[],
+                        help="LEVEL=RUN:COMMIT of a run to record, or LEVEL=RUN:COMMIT:FOLDER where its sign-off "
+                             "folder is not named after the level")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off folders of the runs to record")
     args = parser.parse_args()
     if args.action == "record" and not args.run:

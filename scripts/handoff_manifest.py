@@ -2,6 +2,8 @@
 # Manifest of the hand-off folder
 import argparse
 import datetime
+import fnmatch
+import hashlib
 import json
 import re
 import subprocess
@@ -57,6 +59,14 @@ def origin(name, level, build):
     if level == "fbc_top" and name == "fbc_top.bumps.csv":
         return Path("flow/fbc_top.bumps.csv"), f"committed bump map (last changed in {git('log', '-1', '--format=%h', '--', 'flow/fbc_top.bumps.csv')})", None
     return None
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def section_lines(lines, title):
@@ -154,7 +164,13 @@ parser.add_argument("--handoff", required=True, type=Path)
 parser.add_argument("--build", default="build", type=Path)
 parser.add_argument("--guide", required=True, type=Path, help="integration guide whose Views table names the files")
 parser.add_argument("--run", action="append", default=[], help="LEVEL=layout run, as the run records name it")
+parser.add_argument("--previous", type=Path, help="an earlier hand-off folder to compare the level folders with")
+parser.add_argument("--previous-name", default="the earlier hand-off", help="how the manifest names --previous")
+parser.add_argument("--unchanged", action="append", default=[],
+                    help="LEVEL/FILE pattern of views that must equal those of --previous, repeatable")
 args = parser.parse_args()
+if args.unchanged and not args.previous:
+    parser.error("--unchanged needs --previous")
 
 runs = dict(item.split("=", 1) for item in args.run)
 commit = git("rev-parse", "--short=12", "HEAD")
@@ -213,6 +229,40 @@ for problem in problems:
     failed = True
 lines += [f"The Views table of {args.guide} names {len(listed)} files: {len(listed) - len(missing)} are in the level",
           f"folders, {len(missing)} missing, and {len(unlisted)} files there are not named.", ""]
+
+# Compare the level folders with an earlier hand-off
+if args.previous:
+    compared = {"differ": [], "same": [], "new": []}
+    for level in LEVELS:
+        folder = args.handoff / level
+        for path in sorted(folder.iterdir()) if folder.is_dir() else []:
+            name = f"{level}/{path.name}"
+            before = args.previous / level / path.name
+            if not before.is_file():
+                compared["new"].append(name)
+            else:
+                compared["same" if sha256(before) == sha256(path) else "differ"].append(name)
+    gone = [f"{level}/{path.name}" for level in LEVELS if (args.previous / level).is_dir()
+            for path in sorted((args.previous / level).iterdir()) if not (args.handoff / level / path.name).exists()]
+    lines += [f"Views against {args.previous_name} ({args.previous}), by SHA-256:"]
+    for state, label in (("differ", "differ"), ("same", "the same"), ("new", "not in it")):
+        lines.append(f"  {len(compared[state])} {label}" + (": " if compared[state] else "")
+                     + ", ".join(compared[state]))
+    lines += [f"  {len(gone)} of its views not in this hand-off" + (": " if gone else "") + ", ".join(gone), ""]
+    for pattern in args.unchanged:
+        matched = [name for state in compared.values() for name in state if fnmatch.fnmatchcase(name, pattern)]
+        if not matched:
+            print(f"hand-off manifest: no view matches {pattern}, which must equal {args.previous_name}",
+                  file=sys.stderr)
+            failed = True
+        for name in matched:
+            if name not in compared["same"]:
+                print(f"hand-off manifest: {name} differs from {args.previous_name} or is not in it",
+                      file=sys.stderr)
+                lines.append(f"FAIL: {name} must equal the view of {args.previous_name}")
+                failed = True
+    if args.unchanged:
+        lines += [f"Views held to {args.previous_name}: {', '.join(args.unchanged)}", ""]
 
 # List the timing reports by session
 timing = args.handoff / "timing"

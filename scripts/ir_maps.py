@@ -150,6 +150,20 @@ def read_log(path):
     return values
 
 
+# Final DEF among a run's inputs
+# A run that also reads another layout of the level, such as the base of a metal-only change, lists
+# more than one DEF of the level. The one that the run's configuration names under [files] is then
+# taken.
+def layout_defs(report, names):
+    if len(names) < 2:
+        return names
+    config = Path(__file__).resolve().parents[1] / "signoff" / f"{report.get('name')}.toml"
+    if not config.is_file():
+        return names
+    named = tomllib.loads(config.read_text()).get("files", {}).get("def")
+    return [name for name in names if name == named]
+
+
 def read_report(path, level):
     report = json.loads(need(path).read_text())
     checks = dict(report["checks"]) if isinstance(report.get("checks"), list) else report.get("checks", {})
@@ -177,7 +191,8 @@ def read_report(path, level):
         if key not in figures:
             fail(f"{path}: no figure {key}")
         found[key] = float(figures[key])
-    defs = [(name, digest) for name, digest in report.get("inputs", {}).items() if name.endswith(f"/{level}.def")]
+    names = layout_defs(report, [name for name in report.get("inputs", {}) if name.endswith(f"/{level}.def")])
+    defs = [(name, report["inputs"][name]) for name in names]
     if len(defs) != 1:
         fail(f"{path}: no DEF of {level} among the inputs")
     found["def"], found["def_sha256"] = defs[0]
@@ -384,6 +399,8 @@ def main():
     parser.add_argument("--sources", required=True)
     parser.add_argument("--top-settings", required=True)
     parser.add_argument("--limits", action="append", default=[], help="LEVEL=limits.toml")
+    parser.add_argument("--folder", action="append", default=[],
+                        help="LEVEL=FOLDER, sign-off folder of the level's recorded run (default: the level)")
     parser.add_argument("--peak-factor", type=float, required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--out", required=True)
@@ -394,12 +411,24 @@ def main():
     for old in list(out.glob("*.png")) + [out / "summary.txt"]:
         old.unlink(missing_ok=True)
 
-    record = tomllib.loads(need(args.record).read_text())
-    runs = {run["level"]: run for run in record.get("run", [])}
+    # Take each level's run by its sign-off folder
+    # A run of a metal-only change names its folder in the record, and the level's own run names none.
     levels = ("fbc_engine", "fbc_top")
+    folders = {level: level for level in levels}
+    for entry in args.folder:
+        level, _, name = entry.partition("=")
+        if level not in folders or not name:
+            fail(f"--folder {entry}: no level {level}")
+        folders[level] = name
+    record = tomllib.loads(need(args.record).read_text())
+    recorded = {run.get("signoff", run["level"]): run for run in record.get("run", [])}
+    runs = {}
     for level in levels:
-        if level not in runs:
-            fail(f"{args.record}: no run of {level}")
+        run = recorded.get(folders[level])
+        if run is None or run["level"] != level:
+            fail(f"{args.record}: no run of {level}" + ("" if folders[level] == level else
+                                                        f" from sign-off folder {folders[level]}"))
+        runs[level] = run
     for entry in args.limits:
         level, path = entry.split("=", 1)
         limits = tomllib.loads(need(path).read_text()).get("limits", {})
@@ -417,7 +446,7 @@ def main():
 
     results = {}
     for level in levels:
-        folder = Path(args.signoff) / level
+        folder = Path(args.signoff) / folders[level]
         report = read_report(folder / "report.json", level)
         run = runs[level]
         if report["def_sha256"] != run["def_sha256"]:

@@ -9,7 +9,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from area_census import CLOCK_PIN, DECAP, SPARE_KINDS, SPARE_PREFIX, InputError, read_cure_lists, spare_kind
+from area_census import (CLOCK_PIN, DECAP, SPARE_KINDS, SPARE_PREFIX, USED_SPARES, InputError, read_cure_lists,
+                         read_used_spares, spare_kind)
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -64,6 +65,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--cure-lists", nargs="+", default=[])
     parser.add_argument("--no-cure-lists", action="store_true")
+    parser.add_argument("--used-spares", help="spares that a metal-only change uses, split apart from the others")
     parser.add_argument("--run", default="")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -77,6 +79,7 @@ def main():
         fail("no noise cure lists given (--no-cure-lists for a layout without a cure step)")
     try:
         cures = read_cure_lists(arguments.cure_lists)
+        used_spares = read_used_spares(arguments.used_spares) if arguments.used_spares else {}
     except InputError as error:
         fail(str(error))
 
@@ -91,13 +94,21 @@ def main():
     parts = collections.defaultdict(lambda: [0, 0.0])
     spare_parts = collections.defaultdict(lambda: [0, 0.0])
     clock_pins = []
+    used_powers = []
     for name, (cell, power) in instances.items():
         if name.startswith(SPARE_PREFIX):
             if name in cures:
                 fail(f"spare cell {name} is also listed as a noise cure in {cures[name][2]}")
-            part = "spare cells"
-            spare_parts[spare_kind(cell)][0] += 1
-            spare_parts[spare_kind(cell)][1] += power * 1e3
+            if name in used_spares:
+                if cell != used_spares[name][1]:
+                    fail(f"used spare {name} ({used_spares[name][0]}) is {cell} in {instances_path}, "
+                         f"listed as {used_spares[name][1]}")
+                part = USED_SPARES
+                used_powers.append((name, used_spares[name][0], cell, power * 1e3))
+            else:
+                part = "spare cells"
+                spare_parts[spare_kind(cell)][0] += 1
+                spare_parts[spare_kind(cell)][1] += power * 1e3
         elif name in cures:
             part = "noise cures"
         elif CLOCK_PIN.match(name):
@@ -110,12 +121,17 @@ def main():
         parts[part][0] += 1
         parts[part][1] += power * 1e3
     cures_removed = sum(1 for name in cures if name not in instances)
+    missing = sorted(name for name in used_spares if name not in instances)
+    if missing:
+        fail(f"used spares not in {instances_path}: {', '.join(missing)}")
 
     # Tables
     def row(label, count, power):
         return [label, count, f"{power:.4f}", f"{100 * power / level_mw:.3f}", f"{100 * power / listed_mw:.3f}"]
     rows = []
-    for part in ["spare cells", "noise cures", "clock pin buffers", "decap cells"]:
+    shown = ["spare cells"] + ([USED_SPARES] if used_spares else []) + ["noise cures", "clock pin buffers",
+                                                                        "decap cells"]
+    for part in shown:
         if part == "noise cures" and arguments.no_cure_lists:
             rows.append([part, "not read", "", "", ""])
             continue
@@ -139,6 +155,10 @@ def main():
     else:
         report.append(f"Noise cures: {len(cures)} listed in {len(arguments.cure_lists)} lists, "
                       f"{parts['noise cures'][0]} in the power list, {cures_removed} removed by later steps")
+    if used_spares:
+        report.append(f"Used spare cells, listed in {arguments.used_spares}: "
+                      + ", ".join(f"{name} ({gate}) {cell} {power * 1e3:.2f} uW"
+                                  for name, gate, cell, power in sorted(used_powers)))
     report.append("Clock pin buffers: " + (", ".join(f"{name} {cell} {power:.4f} mW"
                                                     for name, cell, power in sorted(clock_pins)) or "none"))
 
@@ -150,8 +170,9 @@ def main():
         report.append(f"FAIL: decap cells carry {parts['decap cells'][1]:.3e} mW in {instances_path}")
 
     cure_figure = "not read" if arguments.no_cure_lists else f"{parts['noise cures'][1]:.4f} mW"
+    used_figure = f", used spare cells {parts[USED_SPARES][1]:.4f} mW" if used_spares else ""
     verdict = (f"power split {level}: {'FAIL' if failed else 'PASS'}, level {level_mw:.3f} mW, spare cells "
-               f"{parts['spare cells'][1]:.4f} mW, noise cures {cure_figure}, clock pin "
+               f"{parts['spare cells'][1]:.4f} mW{used_figure}, noise cures {cure_figure}, clock pin "
                f"buffers {parts['clock pin buffers'][1]:.4f} mW, decap {parts['decap cells'][1]:.4f} mW")
     report.append(verdict)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)

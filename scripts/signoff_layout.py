@@ -4,6 +4,7 @@ import argparse
 import hashlib
 import json
 import sys
+import tomllib
 from pathlib import Path
 
 # Print the sign-off folder of LEVEL when its last run read the DEF that the layout's final stage
@@ -17,6 +18,20 @@ def digest(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             sha.update(block)
     return sha.hexdigest()
+
+
+# Final DEF among a run's inputs
+# A run that also reads another layout of the level, such as the base of a metal-only change, lists
+# more than one DEF of the level. The one that the run's configuration names under [files] is then
+# taken.
+def layout_defs(report, names):
+    if len(names) < 2:
+        return names
+    config = Path(__file__).resolve().parents[1] / "signoff" / f"{report.get('name')}.toml"
+    if not config.is_file():
+        return names
+    named = tomllib.loads(config.read_text()).get("files", {}).get("def")
+    return [name for name in names if name == named]
 
 
 parser = argparse.ArgumentParser(description="sign-off folder of a level's final layout")
@@ -35,7 +50,7 @@ if not report_path.is_file():
     sys.exit(3)
 report = json.loads(report_path.read_text())
 inputs = report.get("inputs", {})
-names = [name for name in inputs if name.endswith(f"/{args.level}/final/{args.level}.def")]
+names = layout_defs(report, [name for name in inputs if name.endswith(f"/{args.level}/final/{args.level}.def")])
 if len(names) != 1:
     print(f"{args.level}: {report_path} names {len(names)} final DEFs among its inputs", file=sys.stderr)
     sys.exit(3)
