@@ -519,3 +519,123 @@ The plan was then reviewed against the flow's scripts and the logs of the first 
      - Kept: the reach sets the clusters, and the cure and hold cells take the top to 2.6 % of
        its routed cells' area.
      - ``make area-census``
+
+Interrupt on IDLE of release 1.4
+================================
+
+Release 1.4 makes IRQ_ENABLE bit 0 the enable of an interrupt on IDLE, as a change in the metal
+layers of the release 1.3 top (run 41). The RTL, the bench, the constraints, the flow and the
+release 1.3 sign-off configurations are not edited, so make still builds runs 39 and 40. The
+change is kept in ``eco/idle_irq/`` as patches, a netlist patch on spare cells and the scripts
+that apply and route it, with its own sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 20 22 22
+
+   * - Id
+     - Change
+     - Cause
+     - Risk
+     - Check
+   * - D1
+     - IRQ_ENABLE bit 0 is read-write and ``irq`` takes IDLE AND bit 0, as a patch to a copy of
+       the RTL.
+     - the change request
+     - software of release 1.3 that wrote 1 to bit 0 gets an interrupt it cannot clear
+     - the patched bench (``+test=idle_irq``), the RTL comparison, sign-off's equiv and rtl
+       checks of the changed layout
+   * - D2
+     - The netlist patch maps the changed cone of the patched synthesis onto eight spares of
+       cluster c05 (an ``hclk`` SDFHx1, two INVx2, AO22x1, AND2x2, OA21x2, NOR2x1, AO21x1), with
+       its taps found by query.
+     - No AO33 or AO32 is spare, and no cell may be added.
+     - a tap on the wrong net; the spare register's scan net takes three more loads
+     - sign-off's equiv and rtl checks; ``make idle-irq-scan-shift``; the final stage's paths
+   * - D3
+     - The patch's 19 nets are routed alone, in a session that reads the patched DEF with every
+       other net held as special wiring, and are spliced into the patched DEF.
+     - The router moves neighbours and clock trunks on a routed design whatever their wire type.
+     - the held nets' wires lose the clock trunks' rule of double spacing in that session
+     - sign-off's frozen check (19 nets rerouted, no cell changed); router markers of the final
+       stage
+   * - D4
+     - A net whose pins change is routed again whole, on M2 to M4.
+     - The router cannot add a branch to a held net's wires.
+     - two rerouted nets lose an M5 wire, so M5 and V4 change too
+     - run record of release 1.4 (layers before and after each net)
+
+Five points of the order for this release were corrected before it was given. Each stands in the
+change as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Point
+     - As built
+     - Run that covers it
+   * - The change is kept in ``eco/`` with release 1.3 unchanged
+     - The patches apply to copies under ``build/eco/idle_irq/``. ``rtl/``, ``tb/``, the
+       constraints, the flow and the release 1.3 configurations are not edited.
+     - release build: the engine's and the base top's DEF digests equal runs 39 and 40
+   * - Every other net is held by the route and the frozen layers
+     - Only the patch's nets are regular in the route session, and ``[frozen]`` holds the wires,
+       vias and fill of M1 to M9 on every other net.
+     - run 41, sign-off's frozen check (``nets_rerouted`` 19)
+   * - The compatibility of bit 0 is stated
+     - The interface, the integration guide and the README state the interrupt that software of
+       release 1.3 may get, and how to tell the revisions apart.
+     - the bench's probe sequence (``+test=idle_irq``)
+   * - The RTL comparison's exemption is narrow
+     - Only ``ahb_hrdata`` bit 0 in the data phase of an IRQ_ENABLE read is left out, and ``irq``
+       is compared with the base copy's OR the new term. A difference planted outside that window
+       fails it.
+     - ``make idle-irq-compare`` and ``make idle-irq-compare-fault``
+   * - The base digests are pinned apart from the grid record
+     - ``eco/idle_irq/settings.mk`` holds the DEF digests of runs 39 and 40, and the build stops
+       on a mismatch before it applies the patch.
+     - ``build/eco/idle_irq/base/digests.txt`` of the release build
+
+The plan of the patch was then reviewed against the RTL, the base netlist and the built patch.
+The review found the netlist patch sound in every case it worked, the gate functions over all
+input combinations among them, and found these faults in how the change was built and checked:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 28 19
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Check
+   * - E1
+     - ``make signoff`` neither built nor signed off the change, so the changed netlist had no
+       scan shift or four-state run.
+     - high
+     - ``make signoff`` builds the change, signs it off and runs the project's checks on it.
+     - release build
+   * - E2
+     - The final stage reported the patch's paths but failed on none, covered only the new nets,
+       and did not check the antenna count.
+     - medium
+     - The stage fails below 30 ps of setup or 5 ps of hold at SS and FF on every path through
+       the 19 changed nets, and on any antenna fault.
+     - run 41, final stage (98 endpoints a check and corner)
+   * - E3
+     - The interface still gave ``irq`` as release 1.3's.
+     - medium
+     - The interface, the specification and the integration guide give the change of release
+       1.4 with release 1.3's behaviour beside it.
+     - \-
+   * - E4
+     - The plan named M2 to M4, though M5 and V4 change too, and nothing recorded the masks.
+     - low
+     - The run record lists each changed net's layers before and after.
+     - ``make idle-irq-record``
+   * - E5
+     - The only write in the first cycle after ``hresetn`` left bit 0 at its reset value.
+     - low
+     - That write sets bit 0 too.
+     - ``+test=fabric_reset``

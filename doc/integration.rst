@@ -19,6 +19,8 @@ grid and the bump map are those of release 1.2. Its layouts add a buffer at each
 cells for metal-only changes, decap and the layout tool's cures of nets that neighbours may disturb.
 Figures marked as release 1.2's come from the build of commit c7a20cf, whose layouts equal the
 engine's run 34 and the top's run 35 (the run table in "Runs").
+Release 1.4 changes the top in its metal layers alone (see `Interrupt on IDLE (release 1.4)`_),
+and its figures are in the run record of release 1.4.
 
 Views
 =====
@@ -531,11 +533,29 @@ The registers are 32 bits wide in a 4 KB window (``ahb_haddr`` is 12 bits), and 
 * The block is built with ``NUM_STEPS`` = 3, so INFO reads 3 and the step table is STEP_0 and
   STEP_1 at 0x20 and 0x24, with reset values 4096 and 64.
 
-``irq`` is a registered level on ``hclk``, high one ``hclk`` cycle after any of BRESP_ERR,
-FRAME_ERR or CFG_REJECT is set with its bit in IRQ_ENABLE. It has no source for a finished block,
-so software that waits for blocks reads BLOCK_COUNT or STATUS.IDLE. ``irq`` falls once the bits
-are cleared through ERR_CLEAR ("Florissant-FBC interface", section "Error clear") or their enables
-are cleared.
+``irq`` is a registered level on ``hclk``. It is high one ``hclk`` cycle after a STATUS bit reads 1
+with its bit in IRQ_ENABLE set. The sources are BRESP_ERR, FRAME_ERR and CFG_REJECT, and from
+release 1.4 IDLE as well. ``irq`` falls once the error bits are cleared through ERR_CLEAR
+("Florissant-FBC interface", section "Error clear") or their enables are cleared. Release 1.3 has
+no source for a finished block, so software that waits for blocks there reads BLOCK_COUNT or
+STATUS.IDLE.
+
+Interrupt on IDLE (release 1.4)
+-------------------------------
+
+Release 1.4 makes IRQ_ENABLE bit 0 the enable of an interrupt on STATUS.IDLE. To be told that a
+frame has drained, clear ENABLE after its last block and set bit 0. ``irq`` rises once every block
+has been written and has its B response, and your handler clears bit 0, since IDLE stays 1 and
+no write clears it. IRQ_ENABLE is reset by ``hresetn`` and kept through ``rst_n`` alone, and IDLE
+reads 1 while the main domain is in reset, so with bit 0 set ``irq`` is also high through a main
+reset. The rules and the timing are in "Florissant-FBC interface", section "IRQ_ENABLE and irq".
+
+Release 1.3 ignored bit 0. A driver written for it that writes 1 to bit 0, as in 0xF or
+0xFFFF_FFFF, gets a level interrupt from release 1.4 whenever IDLE reads 1, after reset and
+between frames included, and its handler cannot clear it. Your driver must write 0 to bit 0
+unless it uses the interrupt. A driver that serves both releases tells them apart with ``irq``
+masked at the interrupt controller. It writes 0x1 to IRQ_ENABLE and reads it back (0x1 on release
+1.4, 0 on release 1.3), then writes 0 and unmasks ``irq``.
 
 Scan
 ====
@@ -1101,15 +1121,83 @@ registers that a change puts behind it shift like every other register.
 Metal-only changes
 ------------------
 
-A metal-only change keeps every cell, spare or not, in its place and changes only wires and vias.
-In outline, you disconnect the inputs of each spare that the change uses from its tie net, and
-connect those inputs and the spare's output to the logic by metal alone. Sign-off's frozen check
-then compares the changed layout with the released database. It keeps ``base_layers``, the same
-cells in the same places with the fill, and names the spare cells under ``except`` with the
-reason. Such a change cannot go through the ECO stage, because that stage repairs, legalizes and
-fills again. It needs a script of its own that routes the changed nets incrementally and does
-nothing else: no repair, no legalization, no new fill and no noise cures. The procedure itself,
-with its scripts and checks, comes with the next release.
+A metal-only change keeps every cell, spare or not, fill and decap included, with its master,
+place and orientation, and changes only wires and vias. The inputs of each spare that the change
+uses come off their tie net, and those inputs and the spare's output are joined to the logic by
+metal alone. Such a change cannot go through the ECO stage, because that stage repairs, legalizes
+and fills again. Release 1.4 was made this way (see `Interrupt on IDLE (release 1.4)`_), with
+eight spares of the top's cluster ``spare_c05``, and its folder ``eco/idle_irq/`` is the pattern
+for the next change. A change called NAME is made in these steps:
+
+#. Write the RTL change and the testbench change as patches in ``eco/NAME/``. The build applies
+   them to copies under ``build/eco/NAME/``, so the released ``rtl/``, ``tb/``, constraints, flow
+   and sign-off configurations are not edited, and the base release stays buildable.
+#. Synthesize the patched copy. Sign-off proves the changed layout against this netlist and the
+   patched RTL.
+#. Write the netlist patch from the cone that changed in that synthesis, mapped onto the spare
+   kinds of `Mix`_. Synthesis picks cells that no cluster holds. In release 1.4 its AO33 became an
+   AO22 and an AND2, and its AO32 an OA21 ahead of a NOR2 of the base netlist. The script finds
+   the nets that it taps by query, from the registers and ports that the RTL names, and stops
+   where the netlist differs from the structure that it expects. Each gate takes the free spare of
+   its kind with the least summed distance to the cells that it joins, and a register takes the
+   spare flop of its own clock nearest the registers beside it in the RTL.
+#. Apply the patch to the base's final database. It only moves pins from net to net. No cell is
+   added, removed, moved or resized, and the script stops if the cell count changes. It writes the
+   patched DEF and the list of nets whose pins changed.
+#. Route the patch's nets alone, in a separate session of the layout tool. On a routed design the
+   router moves neighbours and clock trunks whatever their wire type, so this session reads the
+   patched DEF and makes every other net special, clocks and supplies included, with its wires as
+   special wires. The wires of nets under a non-default rule (the clock trunks) are widened by the
+   rule's extra spacing, so the new wires keep the rule's spacing to them. The patch is routed on
+   the lowest layers that reach (M2 to M4 in release 1.4), with the noise cures held off.
+#. Splice the routed entries of the patch's nets into the patched DEF. Every other line of the
+   DEF stays as it was.
+#. Run the final stage of the change on the spliced DEF. It checks the placement, the grid, antennas
+   and the router's rules, writes the database and the netlist, and reports the paths through the
+   patch at SS and FF.
+
+A net whose pins change is routed again whole, so its old wires go, whatever their layer. In
+release 1.4 two rerouted nets, HWDATA[0] and the QN of the spare flop (which also carries its scan
+chain), lost their wires on M5 and V4, although the patch itself is routed on M2 to M4. The masks
+that changed in release 1.4 are therefore M1, V1, M2, V2, M3, V3, M4, V4 and M5 (run record of
+release 1.4, "Nets changed"); V5 to M9 and every base layer are unchanged.
+
+After the change's sign-off passes, its run is added to the grid record beside the base runs
+(``make idle-irq-grid-record IDLE_IRQ_LAYOUT_COMMIT=...`` in release 1.4), so that the drop maps
+combine the engine's drop with the changed top's.
+
+The base layouts are pinned by the SHA-256 of their DEF in ``eco/NAME/settings.mk``, since the
+patch applies to those databases alone. The build checks the DEF of the base engine and top
+against them first and stops on a mismatch. ``make idle-irq`` builds the changed layout of release
+1.4 in this way.
+
+The change has a sign-off configuration of its own, ``signoff/fbc_top_NAME.toml``. It includes the
+locked limits of its own name (``signoff/fbc_top_NAME.limits.toml``), whose goals allow no cell to
+be added, removed, moved or resized. Its ``files.synth`` is the synthesis of the patched copy, its
+design file names the patched sources and the testbench runs, and its ``[frozen]`` table holds the
+changed layout to the base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Entry
+     - Setting
+   * - ``start``
+     - the base's final layout, ``build/fbc_top/final/fbc_top.def`` (the DEF, since the
+       sign-off's layout tool does not read the flow's database of that stage)
+   * - ``keep``
+     - ``ports``, ``clock_tree``, ``base_layers``, ``pins``, ``pin_order`` and ``outline``
+   * - ``layers``
+     - M1 to M9 with the cuts between them
+   * - ``except``
+     - the patch's nets, new or with a pin added or moved, and the tie nets that lose loads, with
+       the reason that they are routed again
+
+If the spares cannot make a change, for want of a kind within reach for example, the change is
+made with cells in sites freed of decap, as the ECO stage does (see `Decap`_). The locked goals
+then fail, and they stay listed in ``signoff/pending`` with the cause and the spare mix that would
+have served.
 
 Open items and deviations
 =========================
@@ -1128,8 +1216,8 @@ These are open:
 * Hold at FF is met with little to spare: the block's worst hold slack is +5.8 ps and the
   engine's +5.5 ps, against the 5 ps that the release keeps, because the ECO stage repairs to
   that margin on sign-off's own extraction and no further.
-* No metal-only change has been made or checked on the spare cells. The procedure comes with the
-  next release (see `Spare cells and metal-only changes`_).
+* The procedure for metal-only changes has been used once, for release 1.4 on the top (see
+  `Metal-only changes`_). No change has been made on an engine's spares.
 * Some mutants survive the testbench, each for a stated reason. They are listed in "Runs",
   record "Gate-level runs of the top".
 

@@ -5,7 +5,9 @@ Florissant-FBC interface
 This document gives what you see at the ports of ``fbc_top`` and ``fbc_engine`` and at the
 registers: every port, every register field, the outcome wherever two requests meet on one
 address or resource, and what each reset does. The function behind the ports and the coded
-format are in "Florissant-FBC specification".
+format are in "Florissant-FBC specification". It describes release 1.4, which differs from
+release 1.3 only in IRQ_ENABLE bit 0 and the interrupt on IDLE that it enables. Where the two
+releases differ, the behaviour of release 1.3 is given beside that of release 1.4.
 
 ``fbc_top`` has two interfaces on ``clk``, the resolve stream (``rs_*``) in and the AXI4 write
 master (``axi_*``) out. The AHB-Lite slave (``ahb_*``) and ``irq`` are on ``hclk``. The two
@@ -356,7 +358,8 @@ ignore writes.
      - IRQ_ENABLE
      - RW
      - 0
-     - bits 3:1 enable ``irq`` for STATUS bits 3:1
+     - bits 3:0 enable ``irq`` for STATUS bits 3:0, see `IRQ_ENABLE and irq`_ (release 1.3:
+       bits 3:1, bit 0 reads 0)
    * - 0x10
      - BASE
      - RW
@@ -424,8 +427,68 @@ the ``hclk`` side sees IDLE fall after every enable, even one that is cleared in
 transfer. BLOCK_COUNT crosses as a Gray code in the
 same way.
 
-``irq`` is a registered level. It is ``|(STATUS[3:1] & IRQ_ENABLE[3:1])`` of the previous
-``hclk`` cycle.
+IRQ_ENABLE and irq
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 34 34
+
+   * - Bit
+     - Enables ``irq`` for
+     - Release 1.4
+     - Release 1.3
+   * - 0
+     - IDLE
+     - read-write
+     - reads 0, writes ignored
+   * - 1
+     - BRESP_ERR
+     - read-write
+     - read-write
+   * - 2
+     - FRAME_ERR
+     - read-write
+     - read-write
+   * - 3
+     - CFG_REJECT
+     - read-write
+     - read-write
+   * - 31:4
+     - 
+     - read 0, writes ignored
+     - read 0, writes ignored
+
+Every bit is reset to 0 by ``hresetn`` and keeps its value through ``rst_n`` alone. A write to
+IRQ_ENABLE is always taken.
+
+``irq`` is a registered level on ``hclk``. It is ``|(STATUS[3:0] & IRQ_ENABLE[3:0])`` of the
+previous ``hclk`` cycle, where STATUS bit 0 is IDLE as a STATUS read returns it, 1 while the main
+domain is in reset. In release 1.3 it is ``|(STATUS[3:1] & IRQ_ENABLE[3:1])``. ``irq`` follows
+STATUS and IRQ_ENABLE by one ``hclk`` cycle, so it follows a write to IRQ_ENABLE in the second
+cycle after the write's data phase. IDLE itself reaches STATUS through a two-stage
+synchronizer, and ``irq`` follows the main domain's idle flag three to four ``hclk`` cycles late.
+
+To be interrupted when the block has drained, clear ENABLE at the end of a frame and then set
+IRQ_ENABLE bit 0. IDLE rises once every accepted block has been written and has its B response,
+and ``irq`` follows. Clear bit 0 in the handler, since no write clears IDLE. IDLE falls only a few
+``hclk`` cycles after an enable, so set bit 0 only once IDLE has read 0 since the last enable, or
+``irq`` can rise before the main domain has seen that enable.
+
+Release 1.3 ignored bit 0. Software written for it that wrote 1 to bit 0, with 0xF or
+0xFFFF_FFFF for example, gets a level interrupt from release 1.4 whenever IDLE reads 1, and its
+handler cannot clear it. Software must write 0 to bit 0 unless it uses the interrupt. To tell the
+two releases apart safely:
+
+#. Mask ``irq`` at the interrupt controller.
+#. Write 0x1 to IRQ_ENABLE.
+#. Read IRQ_ENABLE back. It reads 0x1 on release 1.4 and 0 on release 1.3.
+#. Write 0 to IRQ_ENABLE.
+#. Unmask ``irq``.
+
+``irq`` falls in the second ``hclk`` cycle after the data phase of the write of 0, which any later
+access to the block covers. The probe leaves every bit of IRQ_ENABLE at 0, so set the enables
+that you use after it.
 
 Write acceptance
 ----------------
@@ -508,6 +571,11 @@ Where requests meet
      - BRESP_ERR stays set (the same rule)
    * - ERR_CLEAR while CLEAR_BUSY is 1
      - taken. The bits are queued and cleared by the next handshake, none is lost
+   * - A STATUS bit from the main domain (IDLE from release 1.4 on, BRESP_ERR, FRAME_ERR)
+       rises in the data phase of a write that clears its IRQ_ENABLE bit
+     - ``irq`` is high for one ``hclk`` cycle, because it takes STATUS and IRQ_ENABLE of the
+       cycle before. A controller that latches it sees an interrupt whose enable is already
+       cleared
    * - ERR_CLEAR bit 3 and a refused write
      - cannot meet, since AHB carries one write a cycle. The later one decides CFG_REJECT
    * - AHB access while the main domain is in reset
@@ -535,10 +603,10 @@ Each reset acts on its own domain alone.
    ``rst_n``, before the next edge, so no handshake completes while the domain is in reset.
    Blocks in flight, partly received blocks, BRESP_ERR, FRAME_ERR and the main domain's block
    count are lost. The ``hclk`` registers keep their values. STATUS reads MAIN_RESET = 1 and
-   IDLE = 1 while the main domain is in reset (after the synchronizer delay). A clear that is
-   pending stays pending, with CLEAR_BUSY at 1, and completes after the main domain leaves
-   reset. If ENABLE is still 1 when ``rst_n`` ends, the main domain sees it rise and loads its
-   copy again.
+   IDLE = 1 while the main domain is in reset (after the synchronizer delay), so ``irq`` rises
+   if IRQ_ENABLE bit 0 is set (release 1.4). A clear that is pending stays pending, with
+   CLEAR_BUSY at 1, and completes after the main domain leaves reset. If ENABLE is still 1 when
+   ``rst_n`` ends, the main domain sees it rise and loads its copy again.
 
 ``hresetn`` alone
    All ``hclk`` registers return to their reset values, ENABLE included. The main domain sees

@@ -481,13 +481,18 @@ Register        Purpose
 CTRL            ENABLE
 STATUS          IDLE, BRESP_ERR, FRAME_ERR, CFG_REJECT, MAIN_RESET, CLEAR_BUSY
 ERR_CLEAR       clears the sticky error bits
-IRQ_ENABLE      selects the STATUS bits that raise ``irq``
+IRQ_ENABLE      selects the STATUS bits that raise ``irq``: IDLE (from release 1.4), BRESP_ERR,
+                FRAME_ERR and CFG_REJECT
 BASE            output base address, 512-byte aligned
 AXI_ATTR        AWCACHE and AWPROT
 BLOCK_COUNT     B responses received, wraps at 16 bits
 INFO            NUM_STEPS
 STEP_i          reciprocal R[i] of candidate i
 =============== ===============================================================
+
+``irq`` is a registered level, the OR of the enabled STATUS bits of the previous ``hclk`` cycle.
+From release 1.4 it can also signal that the block has drained (see `Interrupt on IDLE (release
+1.4)`_).
 
 The offsets, fields, reset values and access rules are in "Florissant-FBC interface",
 section "Registers".
@@ -912,3 +917,30 @@ Channel between north and south engines 5.33 um
 
 The figures come from the whole sign-off runs and ``make figures`` of the release build of commit
 c7a20cf (layout runs 34 and 35). The vector sets must be regenerated if ``NUM_STEPS`` ever changes.
+
+Interrupt on IDLE (release 1.4)
+===============================
+
+Release 1.4 makes IRQ_ENABLE bit 0 the enable of an interrupt on IDLE, so that software can take
+an interrupt when the block has drained at the end of a frame. The RTL change is confined to
+``fbc_ahb_regs``. It widens the interrupt enable from bits 3:1 to 3:0, adds IDLE, as a STATUS read
+returns it, to the terms of ``irq``, and returns bit 0 in the read data. The rules, the timing
+and the note on software written for release 1.3 are in "Florissant-FBC interface", section
+"IRQ_ENABLE and irq".
+
+The change is made in the metal layers of the release 1.3 top, as a metal-only ECO on its spare
+cells. The engine is not changed. At the top it uses eight spares, all of cluster ``spare_c05``
+near the register block at the south end of the spine: the ``hclk`` spare flop, which holds bit 0
+and keeps its place in the ``hclk`` scan chain, two inverters, an AO22, an AND2, an OA21, a NOR2
+and an AO21. Every cell keeps its master, place and orientation, and only the nets that the patch
+changes are routed again. The procedure is in "Florissant-FBC integration", section "Metal-only
+changes".
+
+The change lives in ``eco/idle_irq/``: the RTL and testbench changes as patches, and the scripts
+that apply the netlist patch, route it and check it. The build applies the patches to copies
+under ``build/eco/idle_irq/``, so ``rtl/``, ``tb/``, the constraints, the flow and the sign-off
+configurations of release 1.3 are not edited, and the RTL and layouts of release 1.3 stay
+buildable from the same tree. The RTL of release 1.4 is ``rtl/`` with ``eco/idle_irq/rtl.patch``
+applied, and its sign-off configuration is ``signoff/fbc_top_idle_irq.toml``. The patched
+testbench adds the run ``+test=idle_irq``, which checks the reset value and read-back of bit 0,
+the interrupt at the end of a frame, the revision probe and both resets.
