@@ -9,6 +9,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from signoff_inputs import layout_defs  # noqa: E402
+
 WHOLE_FILES = ["flow/pdn.tcl", "flow/bumps.tcl", "scripts/bump_sources.py",
                "flow/fbc_top.bumps.csv", "signoff/fbc_top.bumps.toml"]
 SETTINGS_FILES = ["flow/common.cfg.tcl", "flow/fbc_engine.cfg.tcl", "flow/fbc_top.cfg.tcl"]
@@ -99,20 +102,6 @@ def digests(read):
 
 def combined(found):
     return sha256("".join(f"{found[key]}  {key}\n" for key in sorted(found)).encode())
-
-
-# Final DEF among a run's inputs
-# A run that also reads another layout of the level, such as the base of a metal-only change, lists
-# more than one DEF of the level. The one that the run's configuration names under [files] is then
-# taken.
-def layout_defs(report, names):
-    if len(names) < 2:
-        return names
-    config = Path(__file__).resolve().parents[1] / "signoff" / f"{report.get('name')}.toml"
-    if not config.is_file():
-        return names
-    named = tomllib.loads(config.read_text()).get("files", {}).get("def")
-    return [name for name in names if name == named]
 
 
 def read_run(folder, level, run_folder):

@@ -9,6 +9,9 @@ import tomllib
 import zlib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from signoff_inputs import layout_defs  # noqa: E402
+
 import numpy as np
 import klayout.db as kdb
 
@@ -148,20 +151,6 @@ def read_log(path):
             fail(f"{path}: no '{key}' line")
         values[key] = float(match.group(1))
     return values
-
-
-# Final DEF among a run's inputs
-# A run that also reads another layout of the level, such as the base of a metal-only change, lists
-# more than one DEF of the level. The one that the run's configuration names under [files] is then
-# taken.
-def layout_defs(report, names):
-    if len(names) < 2:
-        return names
-    config = Path(__file__).resolve().parents[1] / "signoff" / f"{report.get('name')}.toml"
-    if not config.is_file():
-        return names
-    named = tomllib.loads(config.read_text()).get("files", {}).get("def")
-    return [name for name in names if name == named]
 
 
 def read_report(path, level):

@@ -4,8 +4,10 @@ import argparse
 import hashlib
 import json
 import sys
-import tomllib
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from signoff_inputs import layout_defs  # noqa: E402
 
 # Print the sign-off folder of LEVEL when its last run read the DEF that the layout's final stage
 # holds now. Exit 3 with the reason when it read another layout or left no report, and 1 when
@@ -18,20 +20,6 @@ def digest(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             sha.update(block)
     return sha.hexdigest()
-
-
-# Final DEF among a run's inputs
-# A run that also reads another layout of the level, such as the base of a metal-only change, lists
-# more than one DEF of the level. The one that the run's configuration names under [files] is then
-# taken.
-def layout_defs(report, names):
-    if len(names) < 2:
-        return names
-    config = Path(__file__).resolve().parents[1] / "signoff" / f"{report.get('name')}.toml"
-    if not config.is_file():
-        return names
-    named = tomllib.loads(config.read_text()).get("files", {}).get("def")
-    return [name for name in names if name == named]
 
 
 parser = argparse.ArgumentParser(description="sign-off folder of a level's final layout")
