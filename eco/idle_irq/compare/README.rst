@@ -6,8 +6,8 @@ release 1.3 RTL at every cycle except where IRQ_ENABLE bit 0 shows. The comparis
 side by side in the patched top-level testbench, in the way of the RTL comparison of the
 testbench folder. The base is the ``rtl/`` of your work tree, and the new side is the patched
 copy in ``$(BUILD)/eco/idle_irq/src/rtl``. Every module of each side is renamed with the prefix
-``base_`` or ``new_``, and ``fbc_top_compare.sv`` of this folder stands in for ``fbc_top``. The
-new copy drives the patched testbench ``$(BUILD)/eco/idle_irq/tb/fbc_top_tb.sv``, which still
+``base_`` or ``new_``, and the harness of ``tb/compare``, patched in the build folder with
+``harness.patch`` of this folder, stands in for ``fbc_top``. The new copy drives the patched testbench ``$(BUILD)/eco/idle_irq/tb/fbc_top_tb.sv``, which still
 checks it against the reference model, and each run must also end with ``BENCH PASS``. The base
 copy gets the same inputs, and its outputs go to the compares alone.
 

@@ -14,7 +14,9 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "tb" / "compare"))
 import rtl_compare  # noqa: E402
 
-HARNESS = Path(__file__).resolve().parent / "fbc_top_compare.sv"
+# The harness is release 1.3's (tb/compare), patched with the exemption of the change
+HARNESS_BASE = ROOT / "tb" / "compare" / "fbc_top_compare.sv"
+HARNESS_PATCH = Path(__file__).resolve().parent / "harness.patch"
 DESIGN = "eco/idle_irq/fbc_top.json"
 BASE_RTL = ROOT / "rtl"
 PACKAGE = rtl_compare.PACKAGE
@@ -161,10 +163,15 @@ def main():
     if not macros:
         give_up("no memory or clock gate models in macros/")
     shutil.copy(new_package, out / PACKAGE)
-    shutil.copy(HARNESS, out / HARNESS.name)
+    harness = out / HARNESS_BASE.name
+    shutil.copy(HARNESS_BASE, harness)
+    patched = subprocess.run(["patch", "--no-backup-if-mismatch", "--forward", "--quiet", str(harness), str(HARNESS_PATCH)],
+                             capture_output=True, text=True)
+    if patched.returncode != 0:
+        give_up(f"{HARNESS_PATCH} does not apply to {HARNESS_BASE}: {(patched.stdout + patched.stderr).strip()}")
     files = out / "files.f"
     files.write_text("".join(f"{path}\n" for path in
-                             [out / PACKAGE, *macros, *base_copies, *new_copies, out / HARNESS.name, *bench_files]))
+                             [out / PACKAGE, *macros, *base_copies, *new_copies, harness, *bench_files]))
     simulator = rtl_compare.build(files, out, args.verilator, args.threads, bench["top"])
 
     # Lay out the run folder
