@@ -32,3 +32,20 @@ fbc_top,setup_slack_ns,0.114997
 fbc_top,synth_cells,5180
 fbc_top,timed_endpoints,12082
 fbc_top,wire_length_um,207559
+fbc_top_idle_irq,bench_in_pixels_per_kcycle,8000
+fbc_top_idle_irq,bench_out_bytes_per_kcycle,16000
+fbc_top_idle_irq,bench_steady_end_ns,1716
+fbc_top_idle_irq,bench_steady_start_ns,692
+fbc_top_idle_irq,cell_area_um2,1715.77
+fbc_top_idle_irq,core_area_um2,67372.4
+fbc_top_idle_irq,die_area_um2,68501.7
+fbc_top_idle_irq,excepted_endpoints,1616
+fbc_top_idle_irq,exceptions,14
+fbc_top_idle_irq,hold_slack_ns,0.005755
+fbc_top_idle_irq,max_delays_ns,11
+fbc_top_idle_irq,period_ns,1
+fbc_top_idle_irq,power_mw,143.346
+fbc_top_idle_irq,setup_slack_ns,0.114998
+fbc_top_idle_irq,synth_cells,5201
+fbc_top_idle_irq,timed_endpoints,12084
+fbc_top_idle_irq,wire_length_um,207660
