@@ -97,6 +97,21 @@ $(IDLE_IRQ_BUILD)/fbc_top/final/fbc_top.png: $(IDLE_IRQ_BUILD)/fbc_top/final/fbc
 	  $(PICTURE_TOOL) flow/picture.tcl > $(IDLE_IRQ_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(IDLE_IRQ_BUILD)/logs/picture.log; false; }
 
+# The patch region alone: the patch's wiring over the placed cells, framed by its pins
+$(IDLE_IRQ_BUILD)/fbc_top/final/patch_region.png: $(IDLE_IRQ_BUILD)/fbc_top/final/fbc_top.def \
+  $(IDLE_IRQ_BUILD)/fbc_top/patch/patch_nets.txt $(IDLE_IRQ)/patch_picture.tcl
+	@echo "idle-irq: patch picture"
+	@FLOW_DESIGN=fbc_top FLOW_RESULTS=$(abspath $(IDLE_IRQ_BUILD)/fbc_top) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_ABSTRACTS=$(abspath $(ENGINE_ABSTRACT)) PATCH_NETS=$(abspath $(IDLE_IRQ_BUILD)/fbc_top/patch/patch_nets.txt) \
+	  PATCH_PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) $(IDLE_IRQ)/patch_picture.tcl > $(IDLE_IRQ_BUILD)/logs/patch_picture.log 2>&1 \
+	  || { tail -n 20 $(IDLE_IRQ_BUILD)/logs/patch_picture.log; false; }
+
+idle-irq-patch-picture: $(IDLE_IRQ_BUILD)/fbc_top/final/patch_region.png
+	cp $< runs/fbc_top_idle_irq_patch.png
+
+.PHONY: idle-irq-patch-picture
+
 idle-irq: $(IDLE_IRQ_BUILD)/fbc_top/final/fbc_top.odb $(IDLE_IRQ_BUILD)/fbc_top/final/fbc_top.gds $(IDLE_IRQ_BUILD)/fbc_top/final/fbc_top.png \
   $(IDLE_IRQ_BUILD)/synth/fbc_top.v idle-irq-sources
 
