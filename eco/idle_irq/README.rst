@@ -22,6 +22,7 @@ File                     Content
 ``route.tcl``            routes the patch's nets alone
 ``splice.py``            splices their wiring into the patched DEF
 ``final.tcl``            final database, checks and the patch's paths
+``patch_picture.tcl``    picture of the patch region
 ``settings.mk``          base digests and routing layers
 ``eco.mk``               make targets
 ======================== ==========================================================
@@ -116,3 +117,7 @@ Making it
 Run ``make idle-irq`` for the changed layout. The build checks the DEF
 digests of the base engine and top against ``settings.mk`` first, and stops
 on a mismatch.
+
+``make idle-irq-patch-picture`` draws the patch region, the wiring of the
+patch's nets alone over the placed cells (decap hidden), framed by their pins,
+into ``runs/fbc_top_idle_irq_patch.png``.
