@@ -578,7 +578,8 @@ change as the table says.
    * - The change is kept in ``eco/`` with release 1.3 unchanged
      - The patches apply to copies under ``build/eco/idle_irq/``. ``rtl/``, ``tb/``, the
        constraints, the flow and the release 1.3 configurations are not edited.
-     - release build: the engine's and the base top's DEF digests equal runs 39 and 40
+     - release build of release 1.4 ("Runs", record "Release 1.4 build"): the engine's and the
+       base top's DEF digests equal runs 39 and 40
    * - Every other net is held by the route and the frozen layers
      - Only the patch's nets are regular in the route session, and ``[frozen]`` holds the wires,
        vias and fill of M1 to M9 on every other net.
@@ -595,7 +596,7 @@ change as the table says.
    * - The base digests are pinned apart from the grid record
      - ``eco/idle_irq/settings.mk`` holds the DEF digests of runs 39 and 40, and the build stops
        on a mismatch before it applies the patch.
-     - ``build/eco/idle_irq/base/digests.txt`` of the release build
+     - ``build/eco/idle_irq/base/digests.txt`` of the release build of release 1.4
 
 The plan of the patch was then reviewed against the RTL, the base netlist and the built patch.
 The review found the netlist patch sound in every case it worked, the gate functions over all
@@ -615,7 +616,8 @@ input combinations among them, and found these faults in how the change was buil
        scan shift or four-state run.
      - high
      - ``make signoff`` builds the change, signs it off and runs the project's checks on it.
-     - release build
+     - release build of release 1.4: scan shift, four-state runs and every other check of the
+       changed top pass
    * - E2
      - The final stage reported the patch's paths but failed on none, covered only the new nets,
        and did not check the antenna count.

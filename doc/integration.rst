@@ -557,6 +557,17 @@ unless it uses the interrupt. A driver that serves both releases tells them apar
 masked at the interrupt controller. It writes 0x1 to IRQ_ENABLE and reads it back (0x1 on release
 1.4, 0 on release 1.3), then writes 0 and unmasks ``irq``.
 
+The hand-off of release 1.4 holds the engine's views and the changed top's
+(``build/eco/idle_irq/layout/handoff``), with the file set of release 1.3. Its manifest compares
+each view with release 1.3's by SHA-256. The top's abstract LEF, chain lists and bump map are the
+same, as is every view of the engine. The top's database, DEF, GDS, netlist, Liberty views of both
+modes, SPEF and both constraint files differ (14 files). In the constraint files only the
+reference pin of the ``hclk`` port budgets changed: the register nearest the mean ``hclk``
+arrival is ``u_regs.step[4]`` on the changed netlist and ``u_regs.u_count_sync.stage1[8]`` on
+release 1.3's, and the budgets' values are the same. A chip that took release 1.3's top needs no
+new floorplan, pins or grid for release 1.4, only the new views in timing, extraction and the GDS
+merge.
+
 Scan
 ====
 

@@ -11,18 +11,22 @@ packer.
 
 ![Routed top level: four engine partitions around the spine, with the staging memories and the write master in the spine](runs/fbc_top_routed.png)
 
-Release 1.4 (in progress at commit 3681ef9; its figures come from run 41 in `runs/README.rst`,
-record "Interrupt on IDLE of release 1.4") adds an interrupt on IDLE as a change in the metal
-layers of release 1.3's top, made with eight of its spare cells: IRQ_ENABLE bit 0 now enables
-`irq` for STATUS bit 0 (`doc/interface.rst`). The RTL and testbench changes are patches in
-`eco/idle_irq/` that the build applies to copies, so release 1.3's sources are unchanged and
-`make` still builds its layouts, whose DEF digests the change's build checks. In a clean clone,
-the layouts rebuilt runs 39 and 40 exactly, and the changed top (run 41) gave **SIGNOFF PASS**
-with 31 checks (`signoff/fbc_top_idle_irq.toml`, `runs/signoff_fbc_top_idle_irq.txt`): 19 nets
-rerouted on M1 to M4 (old wires of two nets removed from M5 and V4), no cell added, removed,
-resized or moved, setup +115.0 ps and hold +5.755 ps, 143.35 mW, the drop as run 40's. The
-release build (`make signoff` of a clean checkout, then `signoff run --release` on each
-configuration) has not been run for release 1.4; see the open items.
+Release 1.4 adds an interrupt on IDLE as a change in the metal layers of release 1.3's top,
+made with eight of its spare cells: IRQ_ENABLE bit 0 now enables `irq` for STATUS bit 0
+(`doc/interface.rst`). The RTL and testbench changes are patches in `eco/idle_irq/` that the build
+applies to copies, so release 1.3's sources are unchanged and `make` still builds its layouts,
+whose DEF digests the change's build checks. Its sources are those of commit be45f83, and
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean checkout of that commit, with an empty
+build folder and an empty home folder, rebuilt runs 39 and 40 exactly, built the changed top
+(run 41, DEF 83fc1138caac6971), gave **SIGNOFF PASS** for the engine, the release 1.3 top and the
+changed top (`signoff/fbc_top_idle_irq.toml`, `runs/signoff_fbc_top_idle_irq.txt`) and passed
+every check of the project's own on both tops, exiting with status 0 after 85 minutes;
+`signoff run --release` then gave SIGNOFF PASS for all three configurations in the same checkout
+(record "Release 1.4 build" in `runs/README.rst`). The changed top has 19 nets rerouted on M1 to
+M4 (old wires of two nets removed from M5 and V4), no cell added, removed, resized or moved, setup
++115.0 ps and hold +5.755 ps, 143.35 mW and the drop of run 40. Later commits add records,
+documents and a picture of the patch region (`make idle-irq-patch-picture`,
+`runs/fbc_top_idle_irq_patch.png`).
 
 **Compatibility of release 1.4:** release 1.3 ignored IRQ_ENABLE bit 0. Software that writes 1
 to it (0xF or 0xFFFF_FFFF) gets a level interrupt from release 1.4 whenever IDLE reads 1, which
@@ -30,7 +34,8 @@ its handler cannot clear; software must write 0 to bit 0 unless it uses the inte
 the revisions apart: mask `irq` at the interrupt controller, write 0x1 to IRQ_ENABLE, read it back
 (0x1 on release 1.4, 0 on release 1.3), write 0, unmask (`doc/integration.rst`).
 
-Release 1.3 is commit 803d424. `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean
+Release 1.3 is commit 803d424, and its figures below stand for release 1.4 too, whose engine
+and top are the same layouts. `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean
 checkout of it, with an empty build folder and an empty home folder, rebuilt both levels from the
 sources through the ECO stage and gave **SIGNOFF PASS** at both levels
 (`runs/signoff_fbc_engine.txt`, `runs/signoff_fbc_top.txt`) and every check of the project's own,
@@ -125,7 +130,10 @@ routed layouts (scan shift against the chain lists, four-state runs with the cel
 timing with the closure margins, layout and clock figures with the outline targets, register file
 markers, the grid's inputs, the flow's slack against sign-off's, the area census and power split,
 the timing views against the netlists), the hand-off views, chain lists, shift-mode views and
-timing reports (`make handoff`), the integration guide (`doc/integration.rst`) and CI.
+timing reports (`make handoff`), the integration guide (`doc/integration.rst`) and CI; for
+release 1.4, the interrupt on IDLE as a metal-only change on the top's spares (`eco/idle_irq/`),
+with its patched bench, RTL comparison, frozen-layer sign-off in the release run and with
+`--release`, grid record, hand-off and every check of the project's own on the changed top.
 
 Open:
 
@@ -134,7 +142,6 @@ Open:
 | Engine netlist area (`signoff/pending` engine_area) | 4,872.4 um2 against 4,741 um2 (commit 2c388b0) | three recoveries took 7.5 % of the 10 %; the rest is flops that the function needs: the output FIFO's 2,048 bits (its depth and tail enter the rate controller's bound), the quantizer's stages before the decision, the packer's window and the coefficient writer's held columns |
 | Placed cells (`signoff/pending` placed_cells) | 145,639 with 2,786 spare and 2,703 noise cure cells, 140,150 without them, against about 108,000 (runs 39 and 40) | without spares and cures 0.3 % above release 1.2's 139,721; the rest lies in units that the first plan sized too small for the throughput (the 16-word output FIFO, the two-lane wavelet, the coefficient writer) and their scan flops; `NUM_STEPS` is at its least value of 3 |
 | Surviving mutants | engine 4 of 30 and 1 of 20, top 3 of 30 and 2 of 20, each with its reason in `tb/README.rst` | five of them (a clock or clock gate inverted, a test enable inverted, a read enable stuck, a FIFO count bit) are caught only by the four-state runs' cell checks, since the sign-off's bench may not reach inside the design; five (engine 104, top 26, 28, 101 and 106) change no value that any input can reach under the fixed block schedule |
-| Release 1.4 build | not run | the clean `make signoff` with the change's checks and `signoff run --release` on the three configurations did not fit in the session; the change's sign-off, comparison, grid record, drop maps, four-state runs and census ran in a clean clone (run 41), and its scan shift, flat timing, figures, hand-off, view comparisons, power split and correlation passed in the working build of the same layout only |
 | Metal-only change on an engine | none made | the procedure (`doc/integration.rst`, "Metal-only changes") has been used once, on the top |
 
 Weaknesses that stay:
@@ -192,13 +199,14 @@ to a folder outside the checkout if you want results kept elsewhere.
 | `make scan-chains`, `make shift-views`, `make scan-shift-swapped` | the chain lists and the shift-mode views alone, and the scan shift on a chain list with two flops exchanged, which must fail |
 | `make shift-view-compare`, `make shift-view-compare-wrong-corner` | the shift views against the netlists at the scan ports of each level at SS and FF, and the engine's SS view against its FF netlist, which must fail |
 | `make func-view-compare`, `make func-view-compare-edited` | the functional views against the netlists at every port and clock pin of each level at SS and FF, and the engine's SS view with one setup arc lowered by 10 ps, which must fail there alone |
-| `make signoff` | rebuilds both levels to GDS and the change of release 1.4, runs the whole sign-off of the engine, the top and the changed top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own on both tops; about 80 minutes on 15 cores for release 1.3, longer with the change's checks |
+| `make signoff` | rebuilds both levels to GDS and the change of release 1.4, runs the whole sign-off of the engine, the top and the changed top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own on both tops; 85 minutes on 15 cores for release 1.4 |
 | `make area-census`, `make area-census-broken`, `make area-census-broken-cures` | cells and area of both levels by unit and class, synthesized and routed, with the spare cells, noise cures, clock port buffers and decap, and censuses of a cut netlist, a cut cure list and a missing cure list, which must fail |
 | `make power-split`, `make power-split-broken` | the power of the spare cells, noise cures, clock port buffers and decap of each level from sign-off's power of every instance, and splits of a cut power list, a cut cure list and a missing power list, which must fail |
 | `tb/unit/run_coder_unit.sh` | the coder's unit regression, with the run that fills the output FIFO to the rate controller's bound and reports its fill |
 | `make rtl-compare`, `make rtl-compare-fault` | the RTL against a revision's (`RTL_COMPARE_BASE`, release 1.1 by default) cycle by cycle in the top-level testbench, and a forced fault, which must fail (`tb/compare/README.rst`) |
 | `make idle-irq` | the change of release 1.4: patched RTL and testbench copies, their synthesis, the netlist patch on spare cells applied to the base's routed top, the patch's own route spliced into its DEF, the final stage with the patch's paths, GDS and picture in `build/eco/idle_irq` |
 | `make idle-irq-checks`, `make idle-irq-compare`, `make idle-irq-compare-fault`, `make idle-irq-record`, `make idle-irq-grid-record` | the project's checks on the changed top (after `make handoff`, as `make signoff` runs them), the RTL comparison with release 1.3 and its planted faults, the run record `runs/idle_irq_record.txt`, and the grid record with the change's run |
+| `make idle-irq-patch-picture` | the patch region of the changed top, the patch's wiring alone over the placed cells, into `runs/fbc_top_idle_irq_patch.png` |
 | `make equiv-engine` | proof of the last engine netlist against the RTL |
 | `make early` | `signoff run --early` on both levels |
 
