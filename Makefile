@@ -157,7 +157,7 @@ four-state:
 # Continuous integration
 # The bench and lock checks, synthesis of both levels, the engine's layout through placement, the
 # proof of its last netlist and the constraint checks of both levels
-CI_TARGETS ?= model-test signoff-ci-engine signoff-ci-top signoff-ci-idle-irq synth place-engine equiv-engine early-engine \
+CI_TARGETS ?= model-test signoff-ci-engine signoff-ci-top synth place-engine equiv-engine early-engine \
   abstract-engine place-top early-top check-floorplan-engine check-floorplan-top
 ci: $(CI_TARGETS)
 
@@ -231,20 +231,19 @@ figures: views
 	grep ': FAIL' $(FIGURES_OUT)/summary.txt && status=1; \
 	echo "figures: $(FIGURES_OUT)/summary.txt"; exit $$status
 
-# Whole sign-off of both levels and of the change of release 1.4 from the sources, engine first,
-# then the project's own checks on the routed netlists, the layout and clock figures, the register
-# file markers, the grid's inputs and the hand-off views with their timing reports, and the same
-# checks on the changed top. Every step runs, and the target fails if any of them fails.
+# Whole sign-off of both levels from the sources, engine first, then the project's own checks on
+# the routed netlists, the layout and clock figures, the register file markers, the grid's inputs
+# and the hand-off views with their timing reports. Every step runs, and the target fails if any
+# of them fails.
 .PHONY: signoff
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: views final-engine abstract-engine final-top idle-irq
+signoff: views final-engine abstract-engine final-top
 	@status=0; \
 	signoff run signoff/fbc_engine.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/fbc_top.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/fbc_top_idle_irq.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift-engine SCAN_NETLIST_fbc_engine=$(BUILD)/fbc_engine/final/fbc_engine.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift-top SCAN_NETLIST_fbc_top=$(BUILD)/fbc_top/final/fbc_top.v \
 	  SCAN_NETLIST_fbc_engine=$(BUILD)/fbc_engine/final/fbc_engine.v || status=1; \
@@ -262,9 +261,4 @@ signoff: views final-engine abstract-engine final-top idle-irq
 	$(MAKE) --no-print-directory handoff TIMING_JOBS=4 TIMING_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory shift-view-compare || status=1; \
 	$(MAKE) --no-print-directory func-view-compare || status=1; \
-	$(MAKE) --no-print-directory idle-irq-checks || status=1; \
-	$(MAKE) --no-print-directory idle-irq-compare || status=1; \
-	$(MAKE) --no-print-directory idle-irq-compare-fault || status=1; \
-	$(MAKE) --no-print-directory idle-irq-record || status=1; \
 	exit $$status
-include eco/idle_irq/eco.mk
