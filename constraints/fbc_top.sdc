@@ -207,9 +207,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to 
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
 # Held configuration and clear mask into the main domain
-# BASE, AXI_ATTR and the step table change only while the main domain is idle with the enable
-# seen low, and the copy loads them when the synchronized enable rises. The clear mask is held
-# from before the request until after the acknowledge.
+# Writes change BASE, AXI_ATTR and the step table only while ENABLE is 0, and hresetn resets
+# them at the edge at which it clears ENABLE. The copy loads them two clk edges after the
+# synchronizer first takes ENABLE high, and the dispatcher starts only on an enable seen for four
+# cycles, which was still high at that load. The clear mask is held from before the request
+# until after the acknowledge.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $held_data
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks hclk] -to $held_data

@@ -23,7 +23,7 @@ module fbc_ahb_regs
   output logic [6:0]                          cfg_attr,
   output logic [RECIP_BITS*(NUM_STEPS-1)-1:0] cfg_recip,
   output logic                                clear_request,
-  output logic [1:0]                          clear_mask
+  output logic [2:0]                          clear_mask
 );
 
   localparam int STEP_COUNT = NUM_STEPS - 1;
@@ -228,10 +228,11 @@ module fbc_ahb_regs
     end
   end
 
-  // Drop the pending mark once ENABLE has been low for seven cycles
+  // Drop the pending mark at the end of the eighth cycle with ENABLE low
   // An enable set and cleared while the main domain is in reset is never seen, so IDLE would
-  // never fall. Seven cycles (17.5 ns) after ENABLE falls no rise can still be in the main
-  // domain's synchronizer, so no copy load can follow and the mark is no longer needed.
+  // never fall. The main domain loads its copy two clk edges after its synchronizer's first
+  // stage takes ENABLE high, so a load comes at most three clk cycles after ENABLE falls, and
+  // eight cycles (20 ns) after it no copy load can follow and the mark is no longer needed.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       disabled_cycles <= '0;
@@ -247,7 +248,9 @@ module fbc_ahb_regs
   // Run the error clear handshake
   // A write starts the request at once when no handshake runs, otherwise its bits wait in
   // the queue. The mask changes only while request and acknowledge are both low, so it is
-  // stable whenever the main domain may sample it.
+  // stable whenever the main domain may sample it. Its bit 2 marks a request that carries
+  // queued bits, whose write may be older than the request by a whole handshake, so that the
+  // main domain keeps every event since the clear before it.
   assign clear_write = write_now && data_index == ERR_CLEAR;
   assign clear_bits = clear_queue | (clear_write ? ahb_hwdata[2:1] : 2'b00);
   assign clear_start = ~clear_request & ~ack_seen & (clear_bits != 2'b00);
@@ -259,7 +262,7 @@ module fbc_ahb_regs
       clear_mask <= '0;
     end else if (clear_start) begin
       clear_request <= 1'b1;
-      clear_mask <= clear_bits;
+      clear_mask <= {clear_queue != 2'b00, clear_bits};
       clear_queue <= '0;
     end else begin
       clear_queue <= clear_bits;

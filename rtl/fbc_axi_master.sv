@@ -35,6 +35,7 @@ module fbc_axi_master (
   logic                     aw_accepted;
   logic                     aw_start;
   logic [4:0]               aw_pointer;
+  logic [4:0]               aw_raised;
   logic [3:0]               aw_slot;
   logic [15:0]              aw_tile;
   logic [1:0]               aw_moved;
@@ -101,6 +102,7 @@ module fbc_axi_master (
       awvalid_reg <= 1'b0;
       awaddr <= '0;
       aw_pointer <= '0;
+      aw_raised <= '0;
       aw_moved <= '0;
       aw_staged <= 1'b0;
       outstanding <= '0;
@@ -114,6 +116,9 @@ module fbc_axi_master (
       end else if (aw_accepted) begin
         awvalid_reg <= 1'b0;
       end
+      if (aw_start) begin
+        aw_raised <= aw_raised + 5'd1;
+      end
       if (aw_accepted) begin
         aw_pointer <= aw_pointer + 5'd1;
       end
@@ -126,12 +131,15 @@ module fbc_axi_master (
     end
   end
 
-  // Read the words of blocks whose address is out
-  // A word is read only in the cycles in which its memory reads, so the
-  // stream stays in step with the memories at one word a cycle.
+  // Read the words of blocks whose address is raised
+  // aw_raised counts the addresses raised, one ahead of aw_pointer while AWVALID is high, so the
+  // W beats of a block start with its address and never wait for AWREADY, as AXI4 requires. A
+  // slave may hold AWREADY until it has seen WVALID or the last beat. A word is read only in the
+  // cycles in which its memory reads, so the stream stays in step with the memories at one word
+  // a cycle.
   assign read_slot = read_pointer[3:0];
   assign read_pair = read_word[4:1];
-  assign issue = (read_pointer != aw_pointer) & (read_word[0] == ~slot_count[0]) & (reserved < 3'(DEPTH));
+  assign issue = (read_pointer != aw_raised) & (read_word[0] == ~slot_count[0]) & (reserved < 3'(DEPTH));
   assign issue_real = {1'b0, read_pair} < staged_pairs[read_slot];
   assign read_request = issue & issue_real;
 
@@ -266,6 +274,8 @@ module fbc_axi_master (
         else $error("B response without an outstanding burst");
       assert (outstanding <= 5'd16)
         else $error("more than 16 bursts waiting for B");
+      assert (aw_raised == aw_pointer + 5'(awvalid_reg))
+        else $error("raised address count out of step with the address pointer");
     end
   end
 

@@ -10,15 +10,16 @@ module fbc_config_copy
   input  logic [6:0]                          cfg_attr,
   input  logic [RECIP_BITS*(NUM_STEPS-1)-1:0] cfg_recip,
   output logic                                enable_seen,
-  output logic                                copy_load,
+  output logic                                enable_start,
   output logic [31:9]                         base,
   output logic [3:0]                          awcache,
   output logic [2:0]                          awprot,
   output logic [RECIP_BITS*(NUM_STEPS-1)-1:0] recip
 );
 
-  logic enable_before;
-  logic copy_clk;
+  logic [2:0] enable_cycles;
+  logic       copy_load;
+  logic       copy_clk;
 
   // Synchronize the enable
   fbc_sync #(
@@ -30,16 +31,25 @@ module fbc_config_copy
     .q     (enable_seen)
   );
 
-  // Detect the enable rising
+  // Count the cycles in which the enable has been seen high, up to four
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable_before <= 1'b0;
-    end else begin
-      enable_before <= enable_seen;
+      enable_cycles <= '0;
+    end else if (!enable_seen) begin
+      enable_cycles <= '0;
+    end else if (enable_cycles != 3'd4) begin
+      enable_cycles <= enable_cycles + 3'd1;
     end
   end
 
-  assign copy_load = enable_seen & ~enable_before;
+  // Load the copy in the first cycle of a seen enable, and start in its fourth
+  // The copy samples the hclk registers at the edge that ends the first cycle, two clk edges
+  // after the synchronizer's first stage took the rise. An enable that the first stage still
+  // holds two edges later was high at that sample, so the configuration had not yet been reset
+  // by hresetn, which clears ENABLE and the configuration at one hclk edge. An enable that
+  // hresetn cuts short is seen for at most three cycles, and the copy it loaded is never used.
+  assign copy_load = enable_seen & (enable_cycles == 3'd0);
+  assign enable_start = enable_seen & (enable_cycles == 3'd3);
 
   // Gate the copy clock
   // The gate also opens during reset so that the synchronous reset reaches the copy.
@@ -51,8 +61,9 @@ module fbc_config_copy
   );
 
   // Load the copy
-  // The hclk registers are held data here: they only change while the main domain is idle
-  // with the enable seen low, and they are sampled only when the synchronized enable rises.
+  // The hclk registers are held data here. Writes change them only while ENABLE is 0, and
+  // hresetn resets them at the edge at which it clears ENABLE, so they stand still from before
+  // an enable rises until it falls, and the copy samples them while the enable is still high.
   always_ff @(posedge copy_clk) begin
     if (!rst_n) begin
       base <= '0;

@@ -4,7 +4,7 @@ module fbc_dispatcher (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         enable_seen,
-  input  logic         copy_load,
+  input  logic         enable_start,
   input  logic         rs_valid,
   output logic         rs_ready_reg,
   input  logic [255:0] rs_data,
@@ -51,9 +51,10 @@ module fbc_dispatcher (
     end
   end
 
-  // Stop accepting at a block boundary once the enable is seen low
-  assign accepting_if_beat = copy_load | (accepting & (enable_seen | ~final_beat));
-  assign accepting_if_idle = copy_load | (accepting & (enable_seen | ~first_beat));
+  // Start once the enable has been seen high for four cycles, and stop accepting at a block
+  // boundary once it is seen low
+  assign accepting_if_beat = enable_start | (accepting & (enable_seen | ~final_beat));
+  assign accepting_if_idle = enable_start | (accepting & (enable_seen | ~first_beat));
 
   // Precompute ready for both outcomes of the handshake
   // rs_valid arrives late in the cycle, so it only selects between the two.

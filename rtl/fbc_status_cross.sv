@@ -8,7 +8,7 @@ module fbc_status_cross (
   input  logic        frame_error,
   input  logic        block_done,
   input  logic        clear_request,
-  input  logic [1:0]  clear_mask,
+  input  logic [2:0]  clear_mask,
   output logic        idle,
   output logic        bresp_err,
   output logic        frame_err,
@@ -23,10 +23,14 @@ module fbc_status_cross (
   logic        clear_now;
   logic [2:0]  bresp_recent;
   logic [2:0]  frame_recent;
+  logic        bresp_since;
+  logic        frame_since;
   logic        bresp_clear;
   logic        frame_clear;
   logic [15:0] block_count;
   logic [15:0] count_next;
+  logic [15:0] count_target;
+  logic [15:0] count_differs_above;
 
   // Report idle after eight quiet cycles
   // The hold bridges the hand-over cycles between engine, staging and master, and keeps
@@ -61,10 +65,12 @@ module fbc_status_cross (
 
   // Clear once per request
   // The request arrives up to four cycles after the ERR_CLEAR write, so an event seen in
-  // those cycles may be newer than the write. Such an event keeps its bit set.
+  // those cycles may be newer than the write. Such an event keeps its bit set. A request with
+  // queued bits (mask bit 2) may come a whole handshake after its write, so it also keeps
+  // every event since the clear before it, and since the four cycles that preceded that clear.
   assign clear_now = clear_seen & ~clear_ack;
-  assign bresp_clear = clear_now & clear_mask[0] & (bresp_recent == 3'd0);
-  assign frame_clear = clear_now & clear_mask[1] & (frame_recent == 3'd0);
+  assign bresp_clear = clear_now & clear_mask[0] & (bresp_recent == 3'd0) & ~(clear_mask[2] & bresp_since);
+  assign frame_clear = clear_now & clear_mask[1] & (frame_recent == 3'd0) & ~(clear_mask[2] & frame_since);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,6 +79,8 @@ module fbc_status_cross (
       frame_err <= 1'b0;
       bresp_recent <= '0;
       frame_recent <= '0;
+      bresp_since <= 1'b0;
+      frame_since <= 1'b0;
     end else begin
       clear_ack <= clear_seen;
       bresp_err <= (bresp_err & ~bresp_clear) | bresp_error;
@@ -87,20 +95,61 @@ module fbc_status_cross (
       end else if (frame_recent != 3'd0) begin
         frame_recent <= frame_recent - 3'd1;
       end
+      if (clear_now) begin
+        bresp_since <= bresp_error | (bresp_recent != 3'd0);
+        frame_since <= frame_error | (frame_recent != 3'd0);
+      end else begin
+        bresp_since <= bresp_since | bresp_error;
+        frame_since <= frame_since | frame_error;
+      end
     end
   end
 
   // Count written blocks in Gray code
+  // The Gray register has no reset and changes one bit a cycle, so that the fabric clock never
+  // samples a mix of two codes. It takes the one bit of the next count that differs; when the
+  // main domain's reset clears the binary count, it steps back to 0 by clearing its highest set
+  // bit each cycle, through counts that it held before, within 16 cycles.
   assign count_next = block_count + 16'(block_done);
+  assign count_target = count_next ^ (count_next >> 1);
+
+  always_comb begin
+    count_differs_above[15] = 1'b0;
+    for (int i = 14; i >= 0; i--) begin
+      count_differs_above[i] = count_differs_above[i+1] | (count_gray[i+1] ^ count_target[i+1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_count <= '0;
-      count_gray <= '0;
     end else begin
       block_count <= count_next;
-      count_gray <= count_next ^ (count_next >> 1);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (!count_differs_above[i]) begin
+        count_gray[i] <= count_target[i];
+      end
+    end
+  end
+
+  // Check that the Gray register changes at most one bit a cycle, through resets too
+  logic [15:0] gray_before;
+  logic [15:0] gray_change;
+  logic        gray_started = 1'b0;
+
+  assign gray_change = count_gray ^ gray_before;
+
+  always @(posedge clk) begin
+    if (gray_started && (^gray_change !== 1'bx)) begin
+      assert ((gray_change & (gray_change - 16'd1)) == 16'd0)
+        else $error("block count Gray register changed more than one bit in a cycle");
+    end
+    gray_before <= count_gray;
+    gray_started <= 1'b1;
   end
 
 endmodule

@@ -54,7 +54,7 @@ module fbc_top
   logic [6:0]                          cfg_attr;
   logic [RECIP_BITS*(NUM_STEPS-1)-1:0] cfg_recip;
   logic                                enable_seen;
-  logic                                copy_load;
+  logic                                enable_start;
   logic [31:9]                         base;
   logic [RECIP_BITS*(NUM_STEPS-1)-1:0] recip;
   logic                                rs_ready_reg;
@@ -92,7 +92,7 @@ module fbc_top
   logic                                main_bresp_err;
   logic                                main_frame_err;
   logic                                clear_request;
-  logic [1:0]                          clear_mask;
+  logic [2:0]                          clear_mask;
   logic                                clear_ack;
   logic [15:0]                         count_gray;
 
@@ -166,19 +166,19 @@ module fbc_top
 
   // Configuration copy
   fbc_config_copy u_copy (
-    .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .scan_en     (scan_en),
-    .cfg_enable  (cfg_enable),
-    .cfg_base    (cfg_base),
-    .cfg_attr    (cfg_attr),
-    .cfg_recip   (cfg_recip),
-    .enable_seen (enable_seen),
-    .copy_load   (copy_load),
-    .base        (base),
-    .awcache     (axi_awcache),
-    .awprot      (axi_awprot),
-    .recip       (recip)
+    .clk          (clk),
+    .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
+    .cfg_enable   (cfg_enable),
+    .cfg_base     (cfg_base),
+    .cfg_attr     (cfg_attr),
+    .cfg_recip    (cfg_recip),
+    .enable_seen  (enable_seen),
+    .enable_start (enable_start),
+    .base         (base),
+    .awcache      (axi_awcache),
+    .awprot       (axi_awprot),
+    .recip        (recip)
   );
 
   // Dispatcher
@@ -187,7 +187,7 @@ module fbc_top
     .rst_n        (rst_sync_n),
     .scan_en      (scan_en),
     .enable_seen  (enable_seen),
-    .copy_load    (copy_load),
+    .enable_start (enable_start),
     .rs_valid     (rs_valid),
     .rs_ready_reg (rs_ready_reg),
     .rs_data      (rs_data),

@@ -76,7 +76,7 @@ reason = "ENABLE level into the main domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_base", "u_regs.cfg_attr", "u_regs.step"]
-reason = "configuration registers change only while the main domain is idle with ENABLE low; the copy is loaded once, on the synchronized ENABLE rise"
+reason = "configuration registers change only while ENABLE is 0, or with ENABLE at an hresetn edge; the copy loads them on the synchronized ENABLE rise, and the dispatcher starts only on an enable seen high for four clk cycles, which was still high at that load"
 
 [[crossing]]
 scheme = "synchroniser"
