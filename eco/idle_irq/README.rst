@@ -7,9 +7,12 @@ its spare cells. Every cell keeps its master, place and orientation, fill and
 decap included, and every net outside the patch keeps its wires. The engine is
 not changed.
 
-Release 1.3 stays buildable from the work tree. ``rtl/``, ``tb/``, the
-constraints, the flow and the two sign-off configurations of release 1.3 are
-not edited. This folder holds the change:
+The change now stands in ``rtl/`` and ``tb/``, and the layouts are built from
+them, so this folder is outside the build and CI. Its files run in a checkout
+of commit 6a824b4 (the release build of release 1.4 used commit be45f83), in
+which ``rtl/``, ``tb/``, the constraints, the flow and the two sign-off
+configurations are release 1.3's, and the Makefile includes ``eco.mk``. This
+folder holds the change:
 
 ======================== ==========================================================
 File                     Content
