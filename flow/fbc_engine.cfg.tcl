@@ -40,6 +40,7 @@ set pin_regions {
   cfg_*    {0.38 0.44}
   out_*    {0.32 0.38}
 }
+set pin_list ""
 
 # Spare cells
 # Each cluster holds what a late change of logic most often needs:

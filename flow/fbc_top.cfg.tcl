@@ -46,6 +46,9 @@ set pin_regions {
   irq       {bottom spine -}
   scan_*    {bottom spine -}
 }
+# The other ports keep the places of layout run 40, so that a chip built on an
+# earlier release keeps its floorplan. The regions above then only check them.
+set pin_list fbc_top.pins.txt
 
 # Spare cells
 # The reach puts clusters along the spine and both channels, far more of

@@ -53,7 +53,7 @@ $(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb: $$($(1)_NETLIST) $$($(1)_SDC) flow/floo
 $(LAYOUT_BUILD)/$(1)/macros/$(1).odb: $(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb flow/macros.tcl
 	$$(call run_layout,$(1),macros,macros)
 
-$(LAYOUT_BUILD)/$(1)/pins/$(1).odb: $(LAYOUT_BUILD)/$(1)/macros/$(1).odb flow/pins.tcl
+$(LAYOUT_BUILD)/$(1)/pins/$(1).odb: $(LAYOUT_BUILD)/$(1)/macros/$(1).odb flow/pins.tcl $(wildcard flow/$(1).pins.txt)
 	$$(call run_layout,$(1),pins,pins)
 
 $(LAYOUT_BUILD)/$(1)/pdn/$(1).odb: $(LAYOUT_BUILD)/$(1)/pins/$(1).odb flow/pdn.tcl $(3)
@@ -225,3 +225,14 @@ include flow/scan_chains.mk
 include flow/view_compare.mk
 include flow/area_census.mk
 include flow/power_split.mk
+
+# Pin list of the top from a placed DEF, which the pins stage then keeps
+# PIN_LIST_DEF names the DEF and PIN_LIST_SOURCE its run and commit, for the list's header.
+PIN_LIST_DEF ?=
+PIN_LIST_SOURCE ?=
+
+.PHONY: pin-list-top
+
+pin-list-top:
+	$(PYTHON) scripts/pin_list.py --def $(PIN_LIST_DEF) --skip rs_data --skip axi_wdata \
+	  --source "$(PIN_LIST_SOURCE)" --out flow/fbc_top.pins.txt

@@ -84,31 +84,61 @@ foreach {bus region} $bus_regions {
   }
 }
 
-# Constrain each group of the other ports to its stretch of edge
-foreach {pattern region} $pin_regions {
-  set names {}
-  foreach port [get_ports $pattern] {
-    set name [get_full_name $port]
-    if {[[[current_block] findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
-      lappend names $name
+# Place the other ports
+# A level with a pin list keeps the pins of a released layout, so that a new netlist does not
+# move them. Without one, each group of ports is constrained to its stretch of edge and placed.
+if {$pin_list ne ""} {
+  set list_file [open [file join $flow_dir $pin_list]]
+  set dbu [[current_block] getDbUnitsPerMicron]
+  set placed 0
+  foreach line [split [read $list_file] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [[current_block] findBTerm $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "pin list $pin_list: no port $name or no layer $layer_name"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $list_file
+  foreach bterm [[current_block] getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      error "pin list $pin_list: port [$bterm getName] is not placed"
     }
   }
-  if {[llength $names] == 0} {
-    error "no unplaced port matches $pattern"
+  puts "pins: $placed ports placed from $pin_list"
+} else {
+  foreach {pattern region} $pin_regions {
+    set names {}
+    foreach port [get_ports $pattern] {
+      set name [get_full_name $port]
+      if {[[[current_block] findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
+        lappend names $name
+      }
+    }
+    if {[llength $names] == 0} {
+      error "no unplaced port matches $pattern"
+    }
+    lassign $region edge from to
+    if {[llength $region] == 2} {
+      set edge $pin_edge
+      lassign $region from to
+    }
+    set where [pin_region $edge $from $to]
+    puts "pins $pattern ([llength $names]) on $where"
+    set_io_pin_constraint -region $where -pin_names $names
   }
-  lassign $region edge from to
-  if {[llength $region] == 2} {
-    set edge $pin_edge
-    lassign $region from to
-  }
-  set where [pin_region $edge $from $to]
-  puts "pins $pattern ([llength $names]) on $where"
-  set_io_pin_constraint -region $where -pin_names $names
-}
 
-file mkdir $results/pins
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance 2.0 \
-  -min_distance 2 -min_distance_in_tracks -write_pin_placement $results/pins/pin_placement.tcl
+  file mkdir $results/pins
+  place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance 2.0 \
+    -min_distance 2 -min_distance_in_tracks -write_pin_placement $results/pins/pin_placement.tcl
+}
 
 # Report the edge and stretch that each port group took
 set groups [dict create]
