@@ -77,7 +77,8 @@
       "+test=bus_errors",
       "+test=content",
       "+test=engine_order",
-      "+test=block_count"
+      "+test=block_count",
+      "+test=idle_irq"
     ]
   },
   "spec": "doc/spec.rst",
