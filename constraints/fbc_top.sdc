@@ -78,22 +78,28 @@ set axi_outputs [get_ports {axi_awvalid axi_awid axi_awaddr axi_awlen axi_awsize
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata irq}]
 
+# Time the inputs' hold 2 ps early in the layout
+# The layout times all corners in one session, whose budgets count from one reference register
+# for all of them. At FF sign-off read 4.7 ps of hold at an AHB input where the layout had
+# repaired to 5 ps, as it did at the engine's inputs.
+set input_min [expr {$mode eq "layout" ? -2 : 0}]
+
 if {$mode ne "shift"} {
   # Resolve stream
   set_input_delay {*}$main -max 450 $rs_inputs
-  set_input_delay {*}$main -min 0 $rs_inputs
+  set_input_delay {*}$main -min $input_min $rs_inputs
   set_output_delay {*}$main -max 450 $rs_outputs
   set_output_delay {*}$main -min 0 $rs_outputs
 
   # AXI4 write master
   set_input_delay {*}$main -max 500 $axi_inputs
-  set_input_delay {*}$main -min 0 $axi_inputs
+  set_input_delay {*}$main -min $input_min $axi_inputs
   set_output_delay {*}$main -max 550 $axi_outputs
   set_output_delay {*}$main -min 0 $axi_outputs
 
   # AHB-Lite registers and interrupt
   set_input_delay {*}$fabric -max 1000 $ahb_inputs
-  set_input_delay {*}$fabric -min 0 $ahb_inputs
+  set_input_delay {*}$fabric -min $input_min $ahb_inputs
   set_output_delay {*}$fabric -max 1000 $ahb_outputs
   set_output_delay {*}$fabric -min 0 $ahb_outputs
 } else {
@@ -114,7 +120,7 @@ if {$mode ne "shift"} {
 # Fabric reset
 # hresetn is released synchronously to hclk, so it is timed like the bus.
 set_input_delay {*}$fabric -max 1000 [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+set_input_delay {*}$fabric -min $input_min [get_ports hresetn]
 
 # Scan chains, two on clk and one on hclk, then the engines' sixteen on clk
 # The tester gives 300 ps each way. The engines' chain inputs cross the spine to the
