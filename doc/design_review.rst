@@ -524,10 +524,11 @@ Interrupt on IDLE of release 1.4
 ================================
 
 Release 1.4 makes IRQ_ENABLE bit 0 the enable of an interrupt on IDLE, as a change in the metal
-layers of the release 1.3 top (run 41). The RTL, the bench, the constraints, the flow and the
-release 1.3 sign-off configurations are not edited, so make still builds runs 39 and 40. The
-change is kept in ``eco/idle_irq/`` as patches, a netlist patch on spare cells and the scripts
-that apply and route it, with its own sign-off configuration.
+layers of the release 1.3 top (run 41). At commit 6a824b4 the RTL, the bench, the constraints,
+the flow and the release 1.3 sign-off configurations are release 1.3's, so make builds runs 39
+and 40 there. The change is kept in ``eco/idle_irq/`` as patches, a netlist patch on spare cells
+and the scripts that apply and route it, with its own sign-off configuration. Release 1.5 takes
+the change into ``rtl/`` and ``tb/``, and the folder is outside the build.
 
 .. list-table::
    :header-rows: 1
@@ -641,3 +642,55 @@ input combinations among them, and found these faults in how the change was buil
      - low
      - That write sets bit 0 too.
      - ``+test=fabric_reset``
+
+Port mends of release 1.5
+=========================
+
+Release 1.4 was driven at its ports against the interface, the specification, the integration
+guide and AMBA AXI4, and four faults were found. Release 1.5 mends them in the RTL, with the
+interrupt on IDLE in ``rtl/``, and lays the top out again (run 44) on the engine of release 1.3
+(run 39, rebuilt exactly), keeping the top's pins where run 40 put them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Check
+   * - F1
+     - The write master read a block's words for W only once its address handshake was complete,
+       so a slave that holds AWREADY until it sees WVALID, as AXI4 allows, deadlocked it.
+     - high
+     - W reads the words of every block whose address is raised (``aw_raised``), and an
+       assertion holds that count to the address pointer plus AWVALID.
+     - ``+test=backpressure``: slaves that hold AWREADY until WVALID and until WLAST
+   * - F2
+     - ``hresetn`` clears ENABLE and the configuration at one edge, and an enable that it cut short
+       could still load the main domain's copy from the reset values and start the dispatcher, so
+       a block went to the reset BASE with the reset AXI_ATTR and step table.
+     - high
+     - The copy still loads in the first cycle of a seen enable, but the dispatcher starts only
+       in the fourth. An enable seen for four cycles was high when the copy was loaded, and one
+       that ``hresetn`` cuts short is seen for at most three. The copy's, the SDC's and the
+       sign-off configuration's reasons for the crossing say so.
+     - ``+test=fabric_reset``: 48 enables cut short at 16 clock phases, each block taken with the
+       written configuration or not at all
+   * - F3
+     - A queued ERR_CLEAR reached the main domain a whole handshake after its write, and the main
+       domain kept only the events of the last 4 cycles, so an event after the write was lost.
+     - medium
+     - A request with queued bits is marked by a third mask bit, and the main domain then also
+       keeps every event since the clear before it.
+     - ``+test=bus_errors``: two clears in consecutive transfers and an event 1 to 13 cycles
+       after the second, at four phases
+   * - F4
+     - The Gray register of the block count was reset to 0 in one step, so an ``hclk`` edge in the
+       skew of its bits could read a value that the count never held.
+     - low
+     - The register has no reset and changes one bit a cycle toward the count, so a main reset
+       steps it back to 0 through counts that it held. An RTL assertion checks one bit a cycle.
+     - ``+test=block_count``: ``rst_n`` alone at counts 5, 21 and 170, with the assertion
+

@@ -19,8 +19,10 @@ grid and the bump map are those of release 1.2. Its layouts add a buffer at each
 cells for metal-only changes, decap and the layout tool's cures of nets that neighbours may disturb.
 Figures marked as release 1.2's come from the build of commit c7a20cf, whose layouts equal the
 engine's run 34 and the top's run 35 (the run table in "Runs").
-Release 1.4 changes the top in its metal layers alone (see `Interrupt on IDLE (release 1.4)`_),
-and its figures are in the run record of release 1.4.
+Release 1.5 keeps that engine (layout run 39, rebuilt exactly) and lays the top out again from
+RTL that mends four faults at its ports (layout run 44), with the floorplan, the pins, the grid
+and the bump map of release 1.3. Top figures marked as release 1.5's come from its release
+build, and its figures stand in the run record "Port mends of release 1.5".
 
 Views
 =====
@@ -250,7 +252,9 @@ The constraints also apply 5 % on-chip variation to cells and wires. Your clock'
 margin must fit inside the uncertainty above. The two clocks are asynchronous, and every crossing
 between them is synchronized inside the block ("Florissant-FBC specification", section
 "Crossings"). You therefore need no phase relation between them, and you declare them
-asynchronous in your own constraints.
+asynchronous in your own constraints. The crossings' cycle counts hold while the ``hclk`` period
+lies between 1.5 and 3.5 ``clk`` periods (2.5 at the rated clocks), so keep the ratio of your
+clocks in that range ("Florissant-FBC specification", section "Clocks and modes").
 
 The block builds its own clock trees from its pins, each below a buffer at the pin (see `Clock
 port buffers`_). Its port budgets count from the clock at its registers, not at the pin, so the
@@ -285,8 +289,9 @@ the insertion delays from the pins, from ``make figures`` in the release build:
 The engines' register files are clocked from the root of the engine's tree, so that their hold
 needs no delay cells. In every engine their mean arrival is 112.5 ps ahead of the engine's
 registers at SS and 61.1 ps ahead at FF, and they set the early end of the engine row. The port
-registers must stay within 30 ps of the mean (ASAP7's sign-off bar). In the same build the top's
-``clk`` port registers lie at 385.2 to 417.8 ps at SS, with a mean of 391.1 ps.
+registers must stay within 5 % of the clock period (50 ps for ``clk``, sign-off's bar in ASAP7)
+of the mean. In the same build the top's ``clk`` port registers lie at 385.2 to 417.8 ps at SS,
+with a mean of 391.1 ps.
 
 Clock port buffers
 ------------------
@@ -331,13 +336,16 @@ four-state runs (record "Scan shift and unknown outputs") check every control ou
 second rising edge with the reset low and found none unknown, so hold each reset for at least two
 edges of its clock.
 
-Each reset acts on its own domain alone, and the specification sets no order between them. At
-power-on the testbench holds both low for six ``hclk`` cycles, releases ``hresetn`` just after an
-``hclk`` edge and ``rst_n`` within about one ``clk`` cycle after that, and waits for STATUS to read
-IDLE alone (0x01) before it programs the registers. Its ``main_reset`` and ``fabric_reset`` runs
-assert each reset alone in mid-traffic. What each port does in reset and in the first cycle after
-it is in "Florissant-FBC interface", section "Resets". How software enables the block after a
-reset is in the same document, section "Write acceptance".
+Each reset acts on its own domain alone, and apart from power-on no order between them is
+required. At power-on, ``hresetn`` must have been low at an ``hclk`` edge before ``rst_n`` rises.
+BLOCK_COUNT's start value is unknown until the main domain has been in reset for 16 ``clk`` cycles
+("Florissant-FBC interface", section "STATUS"). At power-on the testbench holds both low for six
+``hclk`` cycles, releases ``hresetn`` just after an ``hclk`` edge and ``rst_n`` within about one
+``clk`` cycle after that, and waits for STATUS to read IDLE alone (0x01) before it programs the
+registers. Its ``main_reset`` and ``fabric_reset`` runs assert each reset alone in mid-traffic.
+What each port does in reset and in the first cycle after it is in "Florissant-FBC interface",
+section "Resets". How software enables the block after a reset is in the same document, section
+"Write acceptance".
 
 Port budgets
 ============
@@ -501,11 +509,16 @@ AWREGION or user signals, so you tie the interconnect's inputs for them to their
   ``rs_tile``. BASE bits 8:0 read as 0, so every burst is 512-byte aligned and never crosses a
   4 KB boundary. The 65,536 tile numbers span 32 MB above BASE.
 * AWCACHE and AWPROT come from AXI_ATTR, whose reset value gives AWCACHE 0b0011 and AWPROT 0.
-* Bursts are issued in block order, each once its block is completely staged, while fewer than
-  16 bursts wait for their B response. At most 16 bursts are outstanding. Your slave must accept
-  W beats before, with or after their address, as AXI4 allows.
-* ``axi_bready`` is high whenever the main domain is out of reset. Your slave must send no more B
-  responses than bursts issued, and none after ``rst_n`` for a burst that the reset cut short.
+* Bursts are issued in block order. The address of each is raised once its block is completely
+  staged, the previous address has been accepted and fewer than 16 bursts wait for their B
+  response. At most 16 bursts are outstanding.
+* The W beats of a burst start as soon as its address is raised, whatever ``axi_awready`` does,
+  and may complete before the address handshake, so W runs at most one burst ahead of the address
+  handshake. Your slave may hold ``axi_awready`` until it sees ``axi_wvalid`` or ``axi_wlast``, and
+  must accept W beats before, with or after the address handshake, as AXI4 allows.
+* ``axi_bready`` is 0 while the main domain is in reset and 1 from the third ``clk`` edge after
+  ``rst_n`` rises, until ``rst_n`` falls. Your slave must send no more B responses than bursts
+  issued, and none after ``rst_n`` for a burst that the reset cut short.
 * BRESP 2 (SLVERR) or 3 (DECERR) sets the sticky STATUS.BRESP_ERR. The block is not retried and
   counts as written. BLOCK_COUNT counts every B response.
 
@@ -535,15 +548,15 @@ The registers are 32 bits wide in a 4 KB window (``ahb_haddr`` is 12 bits), and 
 
 ``irq`` is a registered level on ``hclk``. It is high one ``hclk`` cycle after a STATUS bit reads 1
 with its bit in IRQ_ENABLE set. The sources are BRESP_ERR, FRAME_ERR and CFG_REJECT, and from
-release 1.4 IDLE as well. ``irq`` falls once the error bits are cleared through ERR_CLEAR
+release 1.4 on IDLE as well. ``irq`` falls once the error bits are cleared through ERR_CLEAR
 ("Florissant-FBC interface", section "Error clear") or their enables are cleared. Release 1.3 has
 no source for a finished block, so software that waits for blocks there reads BLOCK_COUNT or
 STATUS.IDLE.
 
-Interrupt on IDLE (release 1.4)
--------------------------------
+Interrupt on IDLE
+-----------------
 
-Release 1.4 makes IRQ_ENABLE bit 0 the enable of an interrupt on STATUS.IDLE. To be told that a
+From release 1.4 on, IRQ_ENABLE bit 0 is the enable of an interrupt on STATUS.IDLE. To be told that a
 frame has drained, clear ENABLE after its last block and set bit 0. ``irq`` rises once every block
 has been written and has its B response, and your handler clears bit 0, since IDLE stays 1 and
 no write clears it. IRQ_ENABLE is reset by ``hresetn`` and kept through ``rst_n`` alone, and IDLE
@@ -551,22 +564,17 @@ reads 1 while the main domain is in reset, so with bit 0 set ``irq`` is also hig
 reset. The rules and the timing are in "Florissant-FBC interface", section "IRQ_ENABLE and irq".
 
 Release 1.3 ignored bit 0. A driver written for it that writes 1 to bit 0, as in 0xF or
-0xFFFF_FFFF, gets a level interrupt from release 1.4 whenever IDLE reads 1, after reset and
+0xFFFF_FFFF, gets a level interrupt from release 1.4 on whenever IDLE reads 1, after reset and
 between frames included, and its handler cannot clear it. Your driver must write 0 to bit 0
 unless it uses the interrupt. A driver that serves both releases tells them apart with ``irq``
-masked at the interrupt controller. It writes 0x1 to IRQ_ENABLE and reads it back (0x1 on release
-1.4, 0 on release 1.3), then writes 0 and unmasks ``irq``.
+masked at the interrupt controller. It writes 0x1 to IRQ_ENABLE and reads it back (0x1 from
+release 1.4 on, 0 on release 1.3), then writes 0 and unmasks ``irq``.
 
-The hand-off of release 1.4 holds the engine's views and the changed top's
-(``build/eco/idle_irq/layout/handoff``), with the file set of release 1.3. Its manifest compares
-each view with release 1.3's by SHA-256. The top's abstract LEF, chain lists and bump map are the
-same, as is every view of the engine. The top's database, DEF, GDS, netlist, Liberty views of both
-modes, SPEF and both constraint files differ (14 files). In the constraint files only the
-reference pin of the ``hclk`` port budgets changed: the register nearest the mean ``hclk``
-arrival is ``u_regs.step[4]`` on the changed netlist and ``u_regs.u_count_sync.stage1[8]`` on
-release 1.3's, and the budgets' values are the same. A chip that took release 1.3's top needs no
-new floorplan, pins or grid for release 1.4, only the new views in timing, extraction and the GDS
-merge.
+The hand-off of release 1.5 holds the views of the engine's run 39, which is release 1.3's layout
+rebuilt exactly, and the new top's, with the same file set. The top keeps the outline, pins, grid
+and bump map of release 1.4, and its abstract LEF is release 1.4's byte for byte, so a chip that
+took release 1.4's top needs no new floorplan, pin routes or grid, only the new top views in
+timing, extraction and the GDS merge (run record "Port mends of release 1.5").
 
 Scan
 ====
@@ -1136,7 +1144,7 @@ A metal-only change keeps every cell, spare or not, fill and decap included, wit
 place and orientation, and changes only wires and vias. The inputs of each spare that the change
 uses come off their tie net, and those inputs and the spare's output are joined to the logic by
 metal alone. Such a change cannot go through the ECO stage, because that stage repairs, legalizes
-and fills again. Release 1.4 was made this way (see `Interrupt on IDLE (release 1.4)`_), with
+and fills again. Release 1.4 was made this way (see `Interrupt on IDLE`_), with
 eight spares of the top's cluster ``spare_c05``, and its folder ``eco/idle_irq/`` is the pattern
 for the next change. A change called NAME is made in these steps:
 

@@ -5,9 +5,9 @@ Florissant-FBC interface
 This document gives what you see at the ports of ``fbc_top`` and ``fbc_engine`` and at the
 registers: every port, every register field, the outcome wherever two requests meet on one
 address or resource, and what each reset does. The function behind the ports and the coded
-format are in "Florissant-FBC specification". It describes release 1.4, which differs from
-release 1.3 only in IRQ_ENABLE bit 0 and the interrupt on IDLE that it enables. Where the two
-releases differ, the behaviour of release 1.3 is given beside that of release 1.4.
+format are in "Florissant-FBC specification". It describes release 1.5, whose registers and
+ports are those of release 1.4. Release 1.3 lacks IRQ_ENABLE bit 0 and the interrupt on IDLE
+that it enables, and where it differs its behaviour is given beside.
 
 ``fbc_top`` has two interfaces on ``clk``, the resolve stream (``rs_*``) in and the AXI4 write
 master (``axi_*``) out. The AHB-Lite slave (``ahb_*``) and ``irq`` are on ``hclk``. The two
@@ -176,7 +176,7 @@ The last column gives the port's value while the reset of its own domain is asse
      - out
      - 1
      - clk
-     - 1 whenever the main domain is out of reset
+     - write response ready, see `AXI write master`_
      - 0 at once
    * - ``axi_bid``
      - in
@@ -289,10 +289,15 @@ Every 32 accepted beats form a block. The beat layout within a block is given in
 first beat, and its value on the other beats is ignored. Blocks are numbered from 0 in arrival
 order after reset, and block n goes to engine n mod 4.
 
-``rs_ready`` is high when the main domain is enabled (it has loaded its configuration copy)
-and either a block is in progress or the engine whose turn it is has an input credit. Each
-engine has 2 credits after reset. Once a block's first beat is accepted, its other 31 beats
-are accepted whatever happens to ENABLE, so a disable takes effect at a block boundary.
+``rs_ready`` is high when the main domain is enabled (see `Write acceptance`_) and either a
+block is in progress or the engine whose turn it is has an input credit. Each engine has 2
+credits after reset. Once a block's first beat is accepted, its other 31 beats are accepted
+whatever happens to ENABLE, so a disable takes effect at a block boundary.
+
+``rs_ready`` rises within 7 ``clk`` cycles of the ``hclk`` edge that ends the data phase of the
+write of 1 to ENABLE, if the engine in turn has an input credit. It rises at the 6th ``clk`` edge
+after that ``hclk`` edge, or at the 7th when the first stage of the main domain's synchronizer
+resolves late.
 
 ``rs_last`` is checked and does not frame the block. A beat with ``rs_last`` high that is not
 beat 31, or a beat 31 with ``rs_last`` low, sets STATUS.FRAME_ERR. The block is coded as
@@ -307,11 +312,13 @@ block order, and their W beats follow in the same order. Beat w of a burst carri
 16w+15 of the coded block, byte 16w + l in lane l. Beats after the block's last coded word are
 zero.
 
-The address of a burst is issued once the block is completely staged and while fewer than 16
-bursts wait for their B response. The W beats may come before, with or after their address,
-as AXI4 allows, and the slave must accept any of these orders. ``axi_awvalid`` and
-``axi_wvalid`` stay high until accepted. ``axi_bready`` is high whenever the main domain is out
-of reset.
+The address of a burst is raised once the block is completely staged, the previous address
+has been accepted and fewer than 16 bursts wait for their B response. The W beats of a burst
+start as soon as its address is raised, whatever ``axi_awready`` does, and may complete before
+the address handshake. W therefore runs at most one burst ahead of the address handshake, and a
+slave may hold ``axi_awready`` until it sees ``axi_wvalid`` or ``axi_wlast``. ``axi_awvalid`` and
+``axi_wvalid`` stay high until accepted. ``axi_bready`` is 0 while the main domain is in reset
+and 1 from the third ``clk`` edge after ``rst_n`` rises, until ``rst_n`` falls.
 
 A B response with BRESP 2 or 3 sets STATUS.BRESP_ERR, and the block still counts as written.
 Every B response adds one to BLOCK_COUNT. The slave must not send more B responses than bursts
@@ -384,8 +391,8 @@ ignore writes.
      - STEP_i
      - RW
      - 4096 >> ((6i) / (NUM_STEPS-2))
-     - bits 12:0 reciprocal R[i] of candidate i, for i = 0 to NUM_STEPS-2; a write of 0 is
-       stored as 1 and a write above 4096 as 4096
+     - bits 12:0 reciprocal R[i] of candidate i, for i = 0 to NUM_STEPS-2; a value of 0 in
+       bits 12:0 is stored as 1 and one above 4096 as 4096
 
 Bits not named read 0 and ignore writes.
 
@@ -402,8 +409,9 @@ STATUS
    * - 0
      - IDLE
      - the main domain's idle flag, crossed to ``hclk``: ENABLE seen low, no block anywhere in
-       the top or the engines and no B response outstanding, for at least 8 ``clk`` cycles.
-       Reads 1 while the main domain is in reset
+       the top or the engines and no B response outstanding, for at least 8 ``clk`` cycles. It
+       rises at most 9 ``clk`` cycles after this starts to hold. Reads 1 while the main domain
+       is in reset, and stays 1 when the main domain leaves reset with ENABLE 0
    * - 1
      - BRESP_ERR
      - sticky, a B response was SLVERR or DECERR
@@ -424,8 +432,12 @@ IDLE, BRESP_ERR, FRAME_ERR and MAIN_RESET come through two-flop synchronizers, s
 the main domain two to three ``hclk`` cycles late. The main domain holds its idle flag at 0 for
 at least 8 ``clk`` cycles after it was last busy, which is longer than two ``hclk`` periods, so
 the ``hclk`` side sees IDLE fall after every enable, even one that is cleared in the next
-transfer. BLOCK_COUNT crosses as a Gray code in the
-same way.
+transfer.
+
+BLOCK_COUNT crosses as a Gray code and passes one more register, so it follows the count three
+to four ``hclk`` cycles late, and after ``hresetn`` it reads 0 for one transfer more than STATUS.
+The Gray register changes at most one bit a ``clk`` cycle at all times. At power-on its start
+value is unknown until the main domain has been in reset for 16 ``clk`` cycles.
 
 IRQ_ENABLE and irq
 ------------------
@@ -436,7 +448,7 @@ IRQ_ENABLE and irq
 
    * - Bit
      - Enables ``irq`` for
-     - Release 1.4
+     - Release 1.4 and later
      - Release 1.3
    * - 0
      - IDLE
@@ -476,13 +488,13 @@ and ``irq`` follows. Clear bit 0 in the handler, since no write clears IDLE. IDL
 ``irq`` can rise before the main domain has seen that enable.
 
 Release 1.3 ignored bit 0. Software written for it that wrote 1 to bit 0, with 0xF or
-0xFFFF_FFFF for example, gets a level interrupt from release 1.4 whenever IDLE reads 1, and its
+0xFFFF_FFFF for example, gets a level interrupt from release 1.4 on whenever IDLE reads 1, and its
 handler cannot clear it. Software must write 0 to bit 0 unless it uses the interrupt. To tell the
-two releases apart safely:
+releases apart safely:
 
 #. Mask ``irq`` at the interrupt controller.
 #. Write 0x1 to IRQ_ENABLE.
-#. Read IRQ_ENABLE back. It reads 0x1 on release 1.4 and 0 on release 1.3.
+#. Read IRQ_ENABLE back. It reads 0x1 from release 1.4 on and 0 on release 1.3.
 #. Write 0 to IRQ_ENABLE.
 #. Unmask ``irq``.
 
@@ -494,8 +506,15 @@ Write acceptance
 ----------------
 
 BASE, AXI_ATTR and the STEP_i registers are the configuration. The main domain reads none of
-them directly. When it sees ENABLE rise it loads its own copy, and it uses that copy until the
-next rise.
+them directly. It loads its own copy in the first ``clk`` cycle in which it sees ENABLE high,
+two ``clk`` edges after the first stage of its synchronizer takes ENABLE high, and it uses that
+copy until the next load. It is enabled, and its dispatcher starts accepting, from the fourth
+such cycle on.
+
+``hresetn`` clears ENABLE and the configuration at one ``hclk`` edge. An ENABLE that ``hresetn``
+cuts short is seen for at most three ``clk`` cycles, so it loads the copy but never starts the
+dispatcher, and the next enable loads the copy again. A block therefore goes out with the
+configuration written before the enable, or is not taken.
 
 * A configuration write is taken only while ENABLE is 0, IDLE reads 1 and no enable is pending.
   Otherwise the register keeps its value and CFG_REJECT is set.
@@ -506,18 +525,19 @@ next rise.
 * A write of 0 to ENABLE is always taken. If ENABLE was 1, the write also marks an enable
   pending.
 * The pending mark clears in the cycle after IDLE reads 0, which shows that the main domain has
-  seen the enable and loaded its copy. It also clears once ENABLE has been 0 for 7 ``hclk``
-  cycles, whatever MAIN_RESET reads.
+  seen the enable and loaded its copy. It also clears at the end of the 8th ``hclk`` cycle after
+  the write that cleared ENABLE, whatever MAIN_RESET reads.
 
 Writes to CTRL (bit 0 only), ERR_CLEAR and IRQ_ENABLE are always taken.
 
-The 7-cycle rule covers the cases in which IDLE does not fall. If ENABLE is written 1 and then
+The 8-cycle rule covers the cases in which IDLE does not fall. If ENABLE is written 1 and then
 0 while MAIN_RESET reads 1, the main domain never sees the enable. If ``rst_n`` ends shortly
 before a write that clears ENABLE, IDLE still reads 1 through MAIN_RESET while the main domain
-may yet see the old ENABLE rise and load its copy. After 7 ``hclk`` cycles (17.5 ns) no rise can
-still be on its way through the main domain's synchronizer. While IDLE reads 1 throughout, a
-write that clears ENABLE therefore refuses configuration and enable writes whose data phase is in
-any of the next 8 ``hclk`` cycles, and takes them from the 9th cycle on.
+may yet see the old ENABLE and load its copy. Because the copy is loaded two ``clk`` edges after
+the synchronizer's first stage takes ENABLE high, a copy load comes at most three ``clk`` cycles
+after ENABLE falls, and 8 ``hclk`` cycles (20 ns) later none can follow. While IDLE reads 1
+throughout, a write that clears ENABLE therefore refuses configuration and enable writes whose
+data phase is in any of the next 8 ``hclk`` cycles, and takes them from the 9th cycle on.
 
 Error clear
 -----------
@@ -527,8 +547,18 @@ sets CLEAR_BUSY and raises a clear request with those bits at the end of its dat
 handshake is still running, the bits are queued for the next one. The main domain clears the
 bits and acknowledges, and the request and acknowledge fall again (a 4-phase handshake).
 CLEAR_BUSY falls when the handshake is complete and nothing is queued. The cleared bit reads 0
-in STATUS once the synchronizer has passed the new value. Bit 3 of the same write clears
-CFG_REJECT in the same cycle.
+in STATUS once the synchronizer has passed the new value. A STATUS read that shows CLEAR_BUSY 0
+shows the outcome of every clear written before it. While the main domain runs, CLEAR_BUSY falls
+within 22 ``hclk`` cycles of the last ERR_CLEAR write. Bit 3 of the same write clears CFG_REJECT
+in the same cycle.
+
+A clear that is not queued reaches the main domain within 4 ``clk`` cycles of its write. A
+request that carries queued bits may reach the main domain a whole handshake after its write, so
+the main domain then keeps every event since the previous clear took effect, and those of the 4
+``clk`` cycles before that clear. No clear, queued or not, therefore takes an event that arrived
+after its own write. A queued clear may keep an event that arrived after the previous clear but
+before its own write, and the bit then reads 1 once CLEAR_BUSY has fallen, as for any real
+event.
 
 Where requests meet
 ===================
@@ -549,7 +579,7 @@ Where requests meet
    * - Configuration write right after ENABLE is cleared, with ``rst_n`` ended shortly before
      - refused, CFG_REJECT is set, although IDLE reads 1 through MAIN_RESET. The clearing write
        marked an enable pending, and the mark holds for the next 8 ``hclk`` cycles unless IDLE
-       reads 0. The main domain may still see the old ENABLE rise and load its copy in that time
+       reads 0. The main domain may still see the old ENABLE and load its copy in that time
    * - Write of 1 to ENABLE while an enable is pending
      - refused, CFG_REJECT is set
    * - Write of 1 to ENABLE after ``hresetn`` alone while blocks are still in flight
@@ -557,20 +587,21 @@ Where requests meet
        go to the old BASE (second review, case 2)
    * - Configuration write right after a taken enable
      - refused, because ENABLE is 1. If ENABLE was cleared again at once, the write is still
-       refused while the enable is pending, that is until IDLE has read 0 or ENABLE has been 0
-       for 7 ``hclk`` cycles (second review, case 3)
+       refused while the enable is pending, that is until IDLE has read 0 or the 8th ``hclk``
+       cycle after the write that cleared ENABLE has ended (second review, case 3)
    * - Write of 0 to ENABLE while a block is being received
      - taken. The block is received to its end and coded, then ``rs_ready`` falls
    * - ERR_CLEAR while an error event of the same kind arrives
      - the event wins. An event in the cycle in which the main domain clears the bit, in the 4
        ``clk`` cycles before it, or later, leaves the bit set, so STATUS shows it once
-       CLEAR_BUSY has fallen. The clear reaches the main domain within 4 ``clk`` cycles of the
-       write, so an event that arrives after the ERR_CLEAR write is never lost, and one that
-       arrives up to about 4 ``clk`` cycles before it may also be kept
+       CLEAR_BUSY has fallen. No clear takes an event that arrived after its own write, and one
+       that arrived before the write may also be kept (see `Error clear`_)
    * - B error response in the same cycle as the clear of BRESP_ERR
      - BRESP_ERR stays set (the same rule)
    * - ERR_CLEAR while CLEAR_BUSY is 1
-     - taken. The bits are queued and cleared by the next handshake, none is lost
+     - taken. The bits are queued for the next handshake. The queued clear takes no event that
+       arrived after its own write, and it may keep one that arrived after the previous clear
+       (see `Error clear`_)
    * - A STATUS bit from the main domain (IDLE from release 1.4 on, BRESP_ERR, FRAME_ERR)
        rises in the data phase of a write that clears its IRQ_ENABLE bit
      - ``irq`` is high for one ``hclk`` cycle, because it takes STATUS and IRQ_ENABLE of the
@@ -602,11 +633,14 @@ Each reset acts on its own domain alone.
    reset. ``rs_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall at once with
    ``rst_n``, before the next edge, so no handshake completes while the domain is in reset.
    Blocks in flight, partly received blocks, BRESP_ERR, FRAME_ERR and the main domain's block
-   count are lost. The ``hclk`` registers keep their values. STATUS reads MAIN_RESET = 1 and
+   count are lost. The Gray register of the count is not cleared in one step but steps back to 0
+   one bit a ``clk`` cycle, clearing its highest set bit each cycle. BLOCK_COUNT therefore reads
+   only counts that the count held before, falling, and reads 0 within 16 ``clk`` cycles plus
+   the crossing's lag. The ``hclk`` registers keep their values. STATUS reads MAIN_RESET = 1 and
    IDLE = 1 while the main domain is in reset (after the synchronizer delay), so ``irq`` rises
-   if IRQ_ENABLE bit 0 is set (release 1.4). A clear that is pending stays pending, with
+   if IRQ_ENABLE bit 0 is set (from release 1.4 on). A clear that is pending stays pending, with
    CLEAR_BUSY at 1, and completes after the main domain leaves reset. If ENABLE is still 1 when
-   ``rst_n`` ends, the main domain sees it rise and loads its copy again.
+   ``rst_n`` ends, the main domain sees it high and loads its copy again.
 
 ``hresetn`` alone
    All ``hclk`` registers return to their reset values, ENABLE included. The main domain sees
@@ -621,12 +655,12 @@ First cycle after each reset
 
 ``rst_n`` is released through a two-flop synchronizer, so the main domain leaves reset on the
 second ``clk`` edge after ``rst_n`` rises at the port. From the first cycle after that
-synchronized release ``rs_ready`` follows its rule: a beat is accepted as soon as the main
-domain is enabled and the engine in turn has a credit (all credits are back to 2). The main
-domain is enabled only after it has seen ENABLE through its synchronizer and loaded its copy,
-so a beat held on the port from the first cycle is accepted a few cycles later, and it is the
-first beat of block 0. A producer that was cut in mid-block by ``rst_n`` must start again at a
-block boundary. The common slot count is 0 in the first cycle after the synchronized release.
+synchronized release ``rs_ready`` follows its rule: a beat is accepted as soon as the main domain
+is enabled and the engine in turn has a credit (all credits are back to 2). Where ENABLE is
+already 1, ``rs_ready`` rises within 6 ``clk`` cycles of the synchronized release, so a beat held
+on the port from the first cycle is accepted then, and it is the first beat of block 0. A producer
+that was cut in mid-block by ``rst_n`` must start again at a block boundary. The common slot count
+is 0 in the first cycle after the synchronized release.
 
 ``hresetn`` has no synchronizer. An AHB transfer whose address phase is in the first ``hclk``
 cycle after ``hresetn`` rises is taken and completes in its data phase. In that data phase the
@@ -755,10 +789,11 @@ registered ``out_sync``.
 Open points
 ===========
 
-Whether an error event that arrives within about 4 ``clk`` cycles before an ERR_CLEAR write is
-kept or cleared depends on the phase of the two clocks, and the design leaves it open. An event
-after the write is never lost, so a bit that reads 1 once CLEAR_BUSY has fallen always stands
-for a real event, though possibly one from just before the clear.
+The design leaves open whether an error event that arrives before an ERR_CLEAR write is kept or
+cleared. For a clear that is not queued this depends on the phase of the two clocks and concerns
+an event within about 4 ``clk`` cycles before the write. For a queued clear it concerns any event
+after the previous clear. An event after the write is never lost, so a bit that reads 1 once
+CLEAR_BUSY has fallen always stands for a real event, though possibly one from before the clear.
 
 A write that clears ENABLE while MAIN_RESET reads 1 holds off configuration and enable writes
 for 8 ``hclk`` cycles even where the main domain stays in reset and loads no copy, because the

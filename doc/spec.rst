@@ -435,10 +435,11 @@ Dispatcher
 
 The dispatcher counts 32 beats a block and gives block n to engine n mod 4. It holds 2 credits
 for each engine after reset, spends one at a block's first beat and gets one back for each
-``in_free`` pulse. ``rs_ready`` is high when the main domain is enabled (its configuration copy
-loaded) and either a block is in progress or the engine in turn has a credit. A disable takes
-effect at a block boundary. The beat count ends a block. ``rs_last`` is only checked: a
-``rs_last`` on any beat other than 31, or a beat 31 without it, sets the sticky FRAME_ERR status.
+``in_free`` pulse. ``rs_ready`` is high when the main domain is enabled (from the fourth ``clk``
+cycle in which it sees ENABLE high) and either a block is in progress or the engine in turn has a
+credit. A disable takes effect at a block boundary. The beat count ends a block. ``rs_last`` is
+only checked: a ``rs_last`` on any beat other than 31, or a beat 31 without it, sets the sticky
+FRAME_ERR status.
 
 Staging memory
 --------------
@@ -457,10 +458,12 @@ AXI write master
 The write master sends one INCR burst of 32 beats of 16 bytes for each block, in block order,
 with AWID 0, WSTRB all ones, AWCACHE and AWPROT from the configuration and the address
 ``BASE + tile x 512`` in 32-bit arithmetic. BASE bits 8:0 are zero, so a burst never crosses a
-4 KB boundary. The address is issued once the block is completely staged and while fewer than
-16 bursts wait for their B response. The staging slot is freed, with an ``out_credit`` pulse to
-its engine, when the burst's last W beat is accepted. A B response of SLVERR or DECERR sets the
-sticky BRESP_ERR status, and the block still counts as written. BLOCK_COUNT counts B responses.
+4 KB boundary. The address is raised once the block is completely staged, the previous address
+has been accepted and fewer than 16 bursts wait for their B response, and the W beats start as
+soon as it is raised, whatever AWREADY does. The staging slot is freed, with an ``out_credit``
+pulse to its engine, when the burst's last W beat is accepted. A B response of SLVERR or DECERR
+sets the sticky BRESP_ERR status, and the block still counts as written. BLOCK_COUNT counts B
+responses.
 
 Backpressure from AXI therefore fills the staging memory first, then the engines' input slots,
 and only then lowers ``rs_ready``.
@@ -468,12 +471,14 @@ and only then lowers ``rs_ready``.
 Configuration and status
 ------------------------
 
-The registers are in the ``hclk`` domain. The main domain never reads them live. When it sees
-ENABLE rise (through a synchronizer) it loads its own copy of BASE, AXI_ATTR and the step table
-as held data and uses only that copy until the next rise. A configuration write is taken only
-while ENABLE is 0, the main domain's idle flag reads 1 and no enable is pending, and an enable
-is taken only while idle. A refused write sets CFG_REJECT. This keeps every block in flight on
-the configuration it started with (second review, cases 2 and 3).
+The registers are in the ``hclk`` domain. The main domain never reads them live. In the first
+``clk`` cycle in which it sees ENABLE high (through a synchronizer) it loads its own copy of BASE,
+AXI_ATTR and the step table as held data, and it uses only that copy until the next load. The
+dispatcher starts only in the fourth such cycle, so an ENABLE that ``hresetn`` cuts short, which
+is seen for at most three cycles, loads the copy but starts no block. A configuration write is
+taken only while ENABLE is 0, the main domain's idle flag reads 1 and no enable is pending, and an
+enable is taken only while idle. A refused write sets CFG_REJECT. This keeps every block in flight
+on the configuration it started with (second review, cases 2 and 3).
 
 =============== ===============================================================
 Register        Purpose
@@ -515,7 +520,7 @@ FRAME_ERR          clk     hclk    sticky level, cleared by a 4-phase handshake
 clear request      hclk    clk     level of the handshake
 clear acknowledge  clk     hclk    level of the handshake
 BLOCK_COUNT        clk     hclk    16-bit Gray code
-configuration      hclk    clk     held data, static while ENABLE is seen high
+configuration      hclk    clk     held data, static while ENABLE is 1
 ================== ======= ======= ==================================================
 
 Error events stay sticky in the main domain and cross as levels, so two events close together
@@ -534,17 +539,21 @@ Clock        func mode   shift mode       Use
 ``hclk``     400 MHz     100 MHz          AHB-Lite registers, irq
 ============ =========== ================ ==========================================
 
-The two clocks are asynchronous. Each clock pin of either level (``clk`` of the engine, ``clk``
-and ``hclk`` of the top) drives a ``BUFx16f_ASAP7_75t_L`` placed next to it, and the level's tree
-is built below that buffer. A timing view gives the net behind a clock pin as lumped pin
-capacitance, which the level above drives as if its wire had no resistance, so the buffer keeps
-the wire from the pin to the tree's root inside the view's arcs. The top's clock tree drives the
-spine's registers and the four engine clock pins, and delays the register branches to match the
-engine pin arrival plus the engine's own insertion delay, pin buffer included, which the engine's
-timing view gives. The staging memories hang on the register tree. Inside an engine the register
-files' clock buffers are fed from the root of the tree, the pin buffer, about 60 ps ahead of the
-registers at FF and 110 ps at SS, so that the tree and not hold cells meets their 50 ps input
-hold.
+The two clocks are asynchronous. The crossings' cycle counts hold while the ``hclk`` period lies
+between 1.5 and 3.5 ``clk`` periods (2.5 at the rated clocks). The lower bound lets the main
+domain's two-flop synchronizer see an ENABLE pulse of one ``hclk`` period, and the upper bound
+keeps the 8-cycle idle hold longer than two ``hclk`` periods.
+
+Each clock pin of either level (``clk`` of the engine, ``clk`` and ``hclk`` of the top) drives a
+``BUFx16f_ASAP7_75t_L`` placed next to it, and the level's tree is built below that buffer. A
+timing view gives the net behind a clock pin as lumped pin capacitance, which the level above
+drives as if its wire had no resistance, so the buffer keeps the wire from the pin to the tree's
+root inside the view's arcs. The top's clock tree drives the spine's registers and the four engine
+clock pins, and delays the register branches to match the engine pin arrival plus the engine's own
+insertion delay, pin buffer included, which the engine's timing view gives. The staging memories
+hang on the register tree. Inside an engine the register files' clock buffers are fed from the
+root of the tree, the pin buffer, about 60 ps ahead of the registers at FF and 110 ps at SS, so
+that the tree and not hold cells meets their 50 ps input hold.
 
 Resets
 ------
@@ -684,8 +693,9 @@ input pin and from an engine output pin to its flop. The engine has the rest of 
 the pin to its first flop and from its last flop to the pin.
 
 The top I/O delays count from the mean clock arrival at the port registers, so the clock
-insertion delay is not part of them. The port registers must stay within 5 % of the period
-(30 ps at ASAP7's sign-off bar) of that mean, so they sit on the matched register tree.
+insertion delay is not part of them. The port registers must stay within 5 % of the clock period
+(50 ps for ``clk``, sign-off's bar in ASAP7) of that mean, so they sit on the matched register
+tree.
 
 =================== ================= ================== =======
 Ports               Input delay       Output delay       Clock
@@ -928,19 +938,8 @@ returns it, to the terms of ``irq``, and returns bit 0 in the read data. The rul
 and the note on software written for release 1.3 are in "Florissant-FBC interface", section
 "IRQ_ENABLE and irq".
 
-The change is made in the metal layers of the release 1.3 top, as a metal-only ECO on its spare
-cells. The engine is not changed. At the top it uses eight spares, all of cluster ``spare_c05``
-near the register block at the south end of the spine: the ``hclk`` spare flop, which holds bit 0
-and keeps its place in the ``hclk`` scan chain, two inverters, an AO22, an AND2, an OA21, a NOR2
-and an AO21. Every cell keeps its master, place and orientation, and only the nets that the patch
-changes are routed again. The procedure is in "Florissant-FBC integration", section "Metal-only
-changes".
-
-The change lives in ``eco/idle_irq/``: the RTL and testbench changes as patches, and the scripts
-that apply the netlist patch, route it and check it. The build applies the patches to copies
-under ``build/eco/idle_irq/``, so ``rtl/``, ``tb/``, the constraints, the flow and the sign-off
-configurations of release 1.3 are not edited, and the RTL and layouts of release 1.3 stay
-buildable from the same tree. The RTL of release 1.4 is ``rtl/`` with ``eco/idle_irq/rtl.patch``
-applied, and its sign-off configuration is ``signoff/fbc_top_idle_irq.toml``. The patched
-testbench adds the run ``+test=idle_irq``, which checks the reset value and read-back of bit 0,
-the interrupt at the end of a frame, the revision probe and both resets.
+Release 1.4 made the change in the metal layers of the release 1.3 top, on eight of its spare
+cells, as a metal-only ECO whose patches and scripts are kept in ``eco/idle_irq/`` (they run in a
+checkout of commit 6a824b4, outside the build). From release 1.5 on the change stands in ``rtl/``
+and the top is laid out from it. The bench's run ``+test=idle_irq`` checks the reset value and
+read-back of bit 0, the interrupt at the end of a frame, the revision probe and both resets.
