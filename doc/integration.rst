@@ -259,7 +259,7 @@ clocks in that range ("Florissant-FBC specification", section "Clocks and modes"
 The block builds its own clock trees from its pins, each below a buffer at the pin (see `Clock
 port buffers`_). Its port budgets count from the clock at its registers, not at the pin, so the
 chip's tree must clock the neighbours' flops at the same time as the block's registers. These are
-the insertion delays from the pins, from ``make figures`` in the release build:
+the insertion delays from the pins, from ``make figures`` in the release build of release 1.5:
 
 .. list-table::
    :header-rows: 1
@@ -271,27 +271,27 @@ the insertion delays from the pins, from ``make figures`` in the release build:
      - FF, min to max (mean)
    * - ``clk``
      - top registers
-     - 384.7 to 417.8 ps (392.4 ps)
-     - 228.0 to 255.4 ps (234.4 ps)
+     - 425.9 to 467.7 ps (438.6 ps)
+     - 257.6 to 287.3 ps (266.5 ps)
    * - ``clk``
      - engine registers and register files
-     - 259.4 to 410.7 ps
-     - 164.1 to 263.4 ps
+     - 295.0 to 439.2 ps
+     - 189.3 to 280.8 ps
    * - ``clk``
      - engine register files
-     - 259.2 to 299.5 ps
-     - 163.9 to 202.5 ps
+     - 295.0 to 328.0 ps
+     - 189.3 to 220.0 ps
    * - ``hclk``
      - registers
-     - 95.2 to 98.4 ps (96.7 ps)
-     - 55.1 to 59.3 ps (57.3 ps)
+     - 108.1 to 109.9 ps (109.0 ps)
+     - 62.4 to 65.4 ps (64.0 ps)
 
 The engines' register files are clocked from the root of the engine's tree, so that their hold
 needs no delay cells. In every engine their mean arrival is 112.5 ps ahead of the engine's
 registers at SS and 61.1 ps ahead at FF, and they set the early end of the engine row. The port
 registers must stay within 5 % of the clock period (50 ps for ``clk``, sign-off's bar in ASAP7)
-of the mean. In the same build the top's ``clk`` port registers lie at 385.2 to 417.8 ps at SS,
-with a mean of 391.1 ps.
+of the mean. In the same build the top's ``clk`` port registers lie at 429.5 to 451.9 ps at SS,
+with a mean of 436.8 ps.
 
 Clock port buffers
 ------------------
@@ -417,8 +417,9 @@ The interconnect's slave port runs on ``clk``.
 
 The top's worst port path of release 1.2 started at ``axi_bvalid`` (+127.9 ps at the top's
 sign-off), so the AXI inputs had the least margin of any port, and it was also the top's worst
-setup path of all. In the release 1.3 build the worst path from the AXI inputs starts at
-``axi_wready`` and has a slack of +115.0 ps at SS, and it is again the top's worst setup path.
+setup path of all. In the release 1.5 build the worst path from the AXI inputs starts at
+``axi_bvalid`` again and has a slack of +105.4 ps at SS, and it is again the top's worst setup
+path.
 
 AHB-Lite slave
 --------------
@@ -594,17 +595,17 @@ and ``scan_out`` bit:
    * - 0, 1
      - the top's ``clk`` chains
      - ``clk``
-     - 1,006 each
+     - 1,010 each
    * - 2
      - the top's ``hclk`` chain
      - ``hclk``
-     - 143
+     - 145
    * - 3 + 4e + k, k = 0 to 3 (bits 3 to 18)
      - chain k of engine e
      - ``clk``
      - 2,123 for k = 0 and 2, 2,124 for k = 1 and 3
 
-That is 36,131 scan flops in 19 chains, the spare flops included (see `Spare cells and metal-only
+That is 36,141 scan flops in 19 chains, the spare flops included (see `Spare cells and metal-only
 changes`_), from the chain lists of the release build. Each stage drives the next from QN, and the
 inverters between stages come in pairs, so a chain of n flops returns its input inverted n times,
 and a chain of an odd number of flops inverts. A full load takes as many shift cycles as the
@@ -642,7 +643,7 @@ layout tool's scan commands, so the tool's database holds no scan chain records 
 holds no ``SCANCHAINS`` section. The lists also carry what SCANDEF has no field for, the clock gate
 of each flop and the inversion at each stage.
 
-The chains of the release 1.3 layouts are these:
+The chains of the release 1.5 layouts are these:
 
 .. list-table::
    :header-rows: 1
@@ -657,13 +658,13 @@ The chains of the release 1.3 layouts are these:
    * - 0, 1
      - ``clk``
      - rising
-     - 1,006
+     - 1,010
      - 0
      - the top's own
    * - 2
      - ``hclk``
      - rising
-     - 143
+     - 145
      - 1
      - the top's own
    * - 3 + 4e + k, k = 0 to 3 (3 to 18)
@@ -1223,16 +1224,16 @@ Open items and deviations
 
 These are open:
 
-* The cell count is 145,639 routed cells (four engines of 33,509 and a top of 11,603), spare
-  cells and noise cure buffers included, against the planned 108,000, with ``NUM_STEPS`` already
+* The cell count is 145,951 routed cells (four engines of 33,509 and a top of 11,915, release
+  1.5), spare cells and noise cure buffers included, against the planned 108,000, with ``NUM_STEPS`` already
   at its least value of 3. Release 1.2 had 139,721 (four engines of 32,951 and a top of 7,917,
   runs 34 and 35), within its target of 141,000. The 16-word output FIFO, the two-lane wavelet,
   the coefficient writer and the scan flops that these units need are over the first plan
   ("Florissant-FBC specification", section "Size"). Hold repair leaves 622 cells in each engine
-  and 910 at the top (release 1.2: 624 and 822), against the aim of about 1,500 and 1,000. The
-  top's rise follows the noise cure step on global routes, whose resizes left hold short at the
-  staging memories, so that hold is repaired there too.
-* Hold at FF is met with little to spare: the block's worst hold slack is +5.8 ps and the
+  and 1,364 at the top (release 1.2: 624 and 822; release 1.3: 910), against the aim of about
+  1,500 and 1,000. At the top 389 of them serve the staging memories' pins, which the top's tree
+  of release 1.5 clocks 2 to 14 ps after its latest register at SS.
+* Hold at FF is met with little to spare: the block's worst hold slack is +5.2 ps and the
   engine's +5.5 ps, against the 5 ps that the release keeps, because the ECO stage repairs to
   that margin on sign-off's own extraction and no further.
 * The procedure for metal-only changes has been used once, for release 1.4 on the top (see

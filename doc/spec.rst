@@ -847,6 +847,10 @@ noise cure cell and 622 are hold cells, and the top 11,603, of which 386 are spa
 cure cells and 910 hold cells. The five levels place 145,639 cells, and 140,150 without the spares
 and the cure cells. The units' own cells stand in the run record "Area census".
 
+Release 1.5 keeps that engine and lays the top out from the mended RTL (layout run 44). The top
+then places 11,915 cells, of which 386 are spares, 2,357 noise cure cells and 1,364 hold cells,
+and the five levels place 145,951 cells, 140,804 without the spares and the cure cells.
+
 Hold is repaired with a 2 ps margin after the clock tree, and an ECO stage on the extracted
 wires pads only the endpoints that still miss. Logic that synthesis moves across module borders
 is counted with the engine or top control, and so is logic that timing repair rebuilds at the top.
