@@ -880,30 +880,35 @@ Run                                       What it does
                                           whole block periods, which must reach 7,960 and
                                           15,920
 ``+test=backpressure +seed=1``            random ``rs_valid`` pauses and AXI backpressure on
-                                          AW, W and B; the same tiles give the same bytes
+                                          AW, W and B; the same tiles give the same bytes;
+                                          slaves that hold AWREADY until WVALID or WLAST
 ``+test=coder_wait``                      long AXI backpressure, so staging fills and the
                                           coder waits
 ``+test=main_reset``                      ``rst_n`` alone in mid-traffic with a handshake
                                           pending, and a resolve beat in the first cycle
                                           after it ends
 ``+test=fabric_reset``                    ``hresetn`` alone in mid-traffic with the AXI slave
-                                          stalled, and an AHB access in the first cycle after
-                                          it ends
+                                          stalled, an AHB access in the first cycle after it
+                                          ends, and enables that ``hresetn`` cuts short
 ``+test=config``                          register map, configuration write right after
                                           clearing ENABLE, enable after an ``hclk`` reset with
                                           blocks in flight, write right after enable, BASE
                                           alignment, a non-default step table
 ``+test=bus_errors``                      back-to-back SLVERR responses with STATUS and irq,
-                                          and B responses held back past 16 bursts
+                                          B responses held back past 16 bursts, and error
+                                          events after queued ERR_CLEAR writes
 ``+test=content``                         framing error on ``rs_last``, flat tiles (opaque
                                           red), all zero, mixed content
 ``+test=engine_order``                    one detailed tile as block 0 and as block 3 gives
                                           identical bytes
+``+test=block_count``                     BLOCK_COUNT through main resets and past 2,048
+``+test=idle_irq``                        the interrupt on IDLE
 ========================================= ================================================
 
 The RTL carries these assertions: coefficient read before write (in ``fbc_engine``), one access
 per staging memory a cycle (in the staging writer), no output FIFO overflow and a candidate
-always left (in ``fbc_coder``), and \|c\| <= 4095 for every coefficient.
+always left (in ``fbc_coder``), \|c\| <= 4095 for every coefficient, the write master's count
+of raised addresses, and a block count Gray register that changes one bit a cycle.
 
 RTL freeze
 ==========
