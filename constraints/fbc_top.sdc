@@ -197,7 +197,8 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Crossing endpoints
 set status_sync [registers u_regs.u_*_sync.stage1*]
-set request_sync [registers {u_copy.u_enable_sync.stage1* u_status.u_clear_sync.stage1*}]
+set request_sync [registers {u_copy.u_enable_sync.stage1* u_status.u_clear_sync.stage1*
+  u_status.u_written_sync.stage1*}]
 set held_data [registers {u_copy.base* u_copy.awcache* u_copy.awprot* u_copy.recip*
   u_status.bresp_err* u_status.frame_err*}]
 
@@ -207,7 +208,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to $status_sync
 
-# Enable and clear request to the main domain, each into a two-flop synchronizer on clk
+# Enable, clear request and the error bits' write toggles to the main domain, each into a
+# two-flop synchronizer on clk
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks hclk] -to $request_sync

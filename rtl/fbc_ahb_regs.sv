@@ -23,7 +23,8 @@ module fbc_ahb_regs
   output logic [6:0]                          cfg_attr,
   output logic [RECIP_BITS*(NUM_STEPS-1)-1:0] cfg_recip,
   output logic                                clear_request,
-  output logic [2:0]                          clear_mask
+  output logic [3:0]                          clear_mask,
+  output logic [1:0]                          clear_written
 );
 
   localparam int STEP_COUNT = NUM_STEPS - 1;
@@ -64,6 +65,7 @@ module fbc_ahb_regs
   logic [1:0]                       clear_queue;
   logic                             clear_write;
   logic [1:0]                       clear_bits;
+  logic [1:0]                       written_bits;
   logic                             clear_start;
   logic                             clear_busy;
   logic [STEP_COUNT-1:0][12:0]      step;
@@ -248,11 +250,11 @@ module fbc_ahb_regs
   // Run the error clear handshake
   // A write starts the request at once when no handshake runs, otherwise its bits wait in
   // the queue. The mask changes only while request and acknowledge are both low, so it is
-  // stable whenever the main domain may sample it. Its bit 2 marks a request that carries
-  // queued bits, whose write may be older than the request by a whole handshake, so that the
-  // main domain keeps every event since the clear before it.
+  // stable whenever the main domain may sample it. Its upper half marks the bits that only
+  // the queue holds, whose write may be older than the request by a whole handshake.
   assign clear_write = write_now && data_index == ERR_CLEAR;
-  assign clear_bits = clear_queue | (clear_write ? ahb_hwdata[2:1] : 2'b00);
+  assign written_bits = clear_write ? ahb_hwdata[2:1] : 2'b00;
+  assign clear_bits = clear_queue | written_bits;
   assign clear_start = ~clear_request & ~ack_seen & (clear_bits != 2'b00);
 
   always_ff @(posedge hclk) begin
@@ -262,13 +264,25 @@ module fbc_ahb_regs
       clear_mask <= '0;
     end else if (clear_start) begin
       clear_request <= 1'b1;
-      clear_mask <= {clear_queue != 2'b00, clear_bits};
+      clear_mask <= {clear_queue & ~written_bits, clear_bits};
       clear_queue <= '0;
     end else begin
       clear_queue <= clear_bits;
       if (clear_request && ack_seen) begin
         clear_request <= 1'b0;
       end
+    end
+  end
+
+  // Mark each write of an error bit
+  // Each ERR_CLEAR write flips the toggle of every bit that it holds. The main domain restarts
+  // that bit's record of events at the flip, so that a queued clear keeps only events that
+  // came after its own write.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      clear_written <= '0;
+    end else begin
+      clear_written <= clear_written ^ written_bits;
     end
   end
 

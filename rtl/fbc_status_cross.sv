@@ -8,7 +8,8 @@ module fbc_status_cross (
   input  logic        frame_error,
   input  logic        block_done,
   input  logic        clear_request,
-  input  logic [2:0]  clear_mask,
+  input  logic [3:0]  clear_mask,
+  input  logic [1:0]  clear_written,
   output logic        idle,
   output logic        bresp_err,
   output logic        frame_err,
@@ -21,10 +22,15 @@ module fbc_status_cross (
   logic [2:0]  quiet;
   logic        clear_seen;
   logic        clear_now;
+  logic [1:0]  written_seen;
+  logic [1:0]  written_before;
+  logic [1:0]  written_flip;
   logic [2:0]  bresp_recent;
   logic [2:0]  frame_recent;
   logic        bresp_since;
   logic        frame_since;
+  logic        bresp_kept;
+  logic        frame_kept;
   logic        bresp_clear;
   logic        frame_clear;
   logic [15:0] block_count;
@@ -53,7 +59,7 @@ module fbc_status_cross (
     end
   end
 
-  // Synchronize the clear request
+  // Synchronize the clear request and the write toggles
   fbc_sync #(
     .WIDTH (1)
   ) u_clear_sync (
@@ -63,14 +69,28 @@ module fbc_status_cross (
     .q     (clear_seen)
   );
 
+  fbc_sync #(
+    .WIDTH (2)
+  ) u_written_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (clear_written),
+    .q     (written_seen)
+  );
+
+  assign written_flip = written_seen ^ written_before;
+
   // Clear once per request
-  // The request arrives up to four cycles after the ERR_CLEAR write, so an event seen in
-  // those cycles may be newer than the write. Such an event keeps its bit set. A request with
-  // queued bits (mask bit 2) may come a whole handshake after its write, so it also keeps
-  // every event since the clear before it, and since the four cycles that preceded that clear.
+  // The request and the write toggle arrive up to four cycles after the ERR_CLEAR write, so an
+  // event seen in those cycles may be newer than the write, and it keeps its bit set. A bit that
+  // only the queue holds (mask bits 2 and 3) is cleared a whole handshake after its write, so it
+  // also stays set for every event since that write's toggle flip arrived, and since the four
+  // cycles before it.
   assign clear_now = clear_seen & ~clear_ack;
-  assign bresp_clear = clear_now & clear_mask[0] & (bresp_recent == 3'd0) & ~(clear_mask[2] & bresp_since);
-  assign frame_clear = clear_now & clear_mask[1] & (frame_recent == 3'd0) & ~(clear_mask[2] & frame_since);
+  assign bresp_kept = written_flip[0] ? (bresp_recent != 3'd0) : bresp_since;
+  assign frame_kept = written_flip[1] ? (frame_recent != 3'd0) : frame_since;
+  assign bresp_clear = clear_now & clear_mask[0] & (bresp_recent == 3'd0) & ~(clear_mask[2] & bresp_kept);
+  assign frame_clear = clear_now & clear_mask[1] & (frame_recent == 3'd0) & ~(clear_mask[3] & frame_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,10 +101,12 @@ module fbc_status_cross (
       frame_recent <= '0;
       bresp_since <= 1'b0;
       frame_since <= 1'b0;
+      written_before <= '0;
     end else begin
       clear_ack <= clear_seen;
       bresp_err <= (bresp_err & ~bresp_clear) | bresp_error;
       frame_err <= (frame_err & ~frame_clear) | frame_error;
+      written_before <= written_seen;
       if (bresp_error) begin
         bresp_recent <= 3'd4;
       end else if (bresp_recent != 3'd0) begin
@@ -95,11 +117,14 @@ module fbc_status_cross (
       end else if (frame_recent != 3'd0) begin
         frame_recent <= frame_recent - 3'd1;
       end
-      if (clear_now) begin
+      if (written_flip[0]) begin
         bresp_since <= bresp_error | (bresp_recent != 3'd0);
-        frame_since <= frame_error | (frame_recent != 3'd0);
       end else begin
         bresp_since <= bresp_since | bresp_error;
+      end
+      if (written_flip[1]) begin
+        frame_since <= frame_error | (frame_recent != 3'd0);
+      end else begin
         frame_since <= frame_since | frame_error;
       end
     end

@@ -92,7 +92,8 @@ module fbc_top
   logic                                main_bresp_err;
   logic                                main_frame_err;
   logic                                clear_request;
-  logic [2:0]                          clear_mask;
+  logic [3:0]                          clear_mask;
+  logic [1:0]                          clear_written;
   logic                                clear_ack;
   logic [15:0]                         count_gray;
 
@@ -158,7 +159,8 @@ module fbc_top
     .cfg_attr        (cfg_attr),
     .cfg_recip       (cfg_recip),
     .clear_request   (clear_request),
-    .clear_mask      (clear_mask)
+    .clear_mask      (clear_mask),
+    .clear_written   (clear_written)
   );
 
   assign ahb_hreadyout = 1'b1;
@@ -357,6 +359,7 @@ module fbc_top
     .block_done    (block_done),
     .clear_request (clear_request),
     .clear_mask    (clear_mask),
+    .clear_written (clear_written),
     .idle          (main_idle),
     .bresp_err     (main_bresp_err),
     .frame_err     (main_frame_err),

@@ -84,6 +84,11 @@ from = ["u_regs.clear_request"]
 reason = "error clear request of the 4-phase handshake"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.clear_written"]
+reason = "toggle of each error bit, flipped by every ERR_CLEAR write that holds the bit"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.clear_mask"]
 reason = "held with the clear request and used only once the synchronized request has risen"
