@@ -76,12 +76,14 @@ set spare_clocks {clk hclk}
 set clock_pin_buffers {clk hclk}
 
 # Clock tree
-# The staging memories join the register tree after it is built, and keep the
-# registers' arrival. Fed from the root they came 160 ps ahead at FF, so paths
-# out of them needed hold cells, and fed four stages up they moved the top's
-# registers by up to 9 ps after routing.
+# The staging memories join the register tree after it is built, and their
+# buffers are fed five stages up the tree, about 55 ps ahead of the registers
+# at FF. Their inputs hold 50 ps past the clock, so fed with the registers
+# their write data needed some 600 hold cells. Paths out of them keep over
+# 100 ps of hold behind their 218 ps clock-to-output. Fed from the root they
+# came 160 ps ahead, and seven stages up their buffer's slew passed 60 ps.
 set hang_memory_clocks 1
-set memory_clock_lead 0
+set memory_clock_lead 5
 
 # Routing
 # The noise cure step on global routes resizes about 1,150 cells into and
