@@ -673,9 +673,12 @@ interrupt on IDLE in ``rtl/``, and lays the top out again (run 44) on the engine
        a block went to the reset BASE with the reset AXI_ATTR and step table.
      - high
      - The copy still loads in the first cycle of a seen enable, but the dispatcher starts only
-       in the fourth. An enable seen for four cycles was high when the copy was loaded, and one
-       that ``hresetn`` cuts short is seen for at most three. The copy's, the SDC's and the
-       sign-off configuration's reasons for the crossing say so.
+       in the fourth. An enable seen for four cycles was high when the copy was loaded. An ENABLE
+       that ``hresetn`` cuts short is seen for at most three ``clk`` cycles where the ``hclk``
+       period is at most 3 ``clk`` periods, and starts no block. At a longer period it can be
+       seen for a fourth cycle and start one block, which goes out with the copy loaded before
+       ``hresetn``. The copy's, the SDC's and the sign-off configuration's reasons for the
+       crossing say so.
      - ``+test=fabric_reset``: 48 enables cut short at 16 clock phases, each block taken with the
        written configuration or not at all
    * - F3

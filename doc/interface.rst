@@ -512,8 +512,9 @@ copy until the next load. It is enabled, and its dispatcher starts accepting, fr
 such cycle on.
 
 ``hresetn`` clears ENABLE and the configuration at one ``hclk`` edge. An ENABLE that ``hresetn``
-cuts short is seen for at most three ``clk`` cycles, so it loads the copy but never starts the
-dispatcher, and the next enable loads the copy again. A block therefore goes out with the
+cuts short is seen for at most three ``clk`` cycles where the ``hclk`` period is at most 3 ``clk``
+periods, and starts no block. At a longer period it can be seen for a fourth cycle and start one
+block, which goes out with the copy loaded before ``hresetn``. A block therefore goes out with the
 configuration written before the enable, or is not taken.
 
 * A configuration write is taken only while ENABLE is 0, IDLE reads 1 and no enable is pending.

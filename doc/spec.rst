@@ -474,11 +474,13 @@ Configuration and status
 The registers are in the ``hclk`` domain. The main domain never reads them live. In the first
 ``clk`` cycle in which it sees ENABLE high (through a synchronizer) it loads its own copy of BASE,
 AXI_ATTR and the step table as held data, and it uses only that copy until the next load. The
-dispatcher starts only in the fourth such cycle, so an ENABLE that ``hresetn`` cuts short, which
-is seen for at most three cycles, loads the copy but starts no block. A configuration write is
-taken only while ENABLE is 0, the main domain's idle flag reads 1 and no enable is pending, and an
-enable is taken only while idle. A refused write sets CFG_REJECT. This keeps every block in flight
-on the configuration it started with (second review, cases 2 and 3).
+dispatcher starts only in the fourth such cycle. An ENABLE that ``hresetn`` cuts short is seen for
+at most three ``clk`` cycles where the ``hclk`` period is at most 3 ``clk`` periods, and starts no
+block. At a longer period it can be seen for a fourth cycle and start one block, which goes out
+with the copy loaded before ``hresetn``. A configuration write is taken only while ENABLE is 0, the
+main domain's idle flag reads 1 and no enable is pending, and an enable is taken only while idle. A
+refused write sets CFG_REJECT. This keeps every block in flight on the configuration it started
+with (second review, cases 2 and 3).
 
 =============== ===============================================================
 Register        Purpose

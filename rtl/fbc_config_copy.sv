@@ -47,7 +47,9 @@ module fbc_config_copy
   // after the synchronizer's first stage took the rise. An enable that the first stage still
   // holds two edges later was high at that sample, so the configuration had not yet been reset
   // by hresetn, which clears ENABLE and the configuration at one hclk edge. An enable that
-  // hresetn cuts short is seen for at most three cycles, and the copy it loaded is never used.
+  // hresetn cuts short is seen for at most three cycles where the hclk period is at most three
+  // clk periods, and starts nothing. At a longer period it can be seen for a fourth cycle and
+  // start one block, which goes out with the copy loaded before hresetn.
   assign copy_load = enable_seen & (enable_cycles == 3'd0);
   assign enable_start = enable_seen & (enable_cycles == 3'd3);
 
