@@ -685,8 +685,10 @@ interrupt on IDLE in ``rtl/``, and lays the top out again (run 44) on the engine
      - A queued ERR_CLEAR reached the main domain a whole handshake after its write, and the main
        domain kept only the events of the last 4 cycles, so an event after the write was lost.
      - medium
-     - A request with queued bits is marked by a third mask bit, and the main domain then also
-       keeps every event since the clear before it.
+     - Each ERR_CLEAR write flips a toggle for every bit that it holds, which crosses through a
+       synchronizer. The mask marks the bits that only the queue holds, and for those the main
+       domain also keeps every event since their write's toggle arrived, so a queued clear takes
+       every event more than about 4 cycles before its own write and none after it.
      - ``+test=bus_errors``: two clears in consecutive transfers and an event 1 to 13 cycles
        after the second, at four phases
    * - F4

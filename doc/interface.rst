@@ -553,13 +553,12 @@ shows the outcome of every clear written before it. While the main domain runs, 
 within 22 ``hclk`` cycles of the last ERR_CLEAR write. Bit 3 of the same write clears CFG_REJECT
 in the same cycle.
 
-A clear that is not queued reaches the main domain within 4 ``clk`` cycles of its write. A
-request that carries queued bits may reach the main domain a whole handshake after its write, so
-the main domain then keeps every event since the previous clear took effect, and those of the 4
-``clk`` cycles before that clear. No clear, queued or not, therefore takes an event that arrived
-after its own write. A queued clear may keep an event that arrived after the previous clear but
-before its own write, and the bit then reads 1 once CLEAR_BUSY has fallen, as for any real
-event.
+A clear, queued or not, takes every event of its kind that arrived more than about 4 ``clk``
+cycles before its own write and none that arrived after it. Each write also flips a toggle for
+every bit that it holds, which reaches the main domain within 4 ``clk`` cycles. A request that is
+not queued arrives as quickly, and the main domain keeps the events of the last 4 cycles. A
+queued request may arrive a whole handshake after its write, so for its bits the main domain also
+keeps every event since that write's toggle arrived.
 
 Where requests meet
 ===================
@@ -593,16 +592,14 @@ Where requests meet
    * - Write of 0 to ENABLE while a block is being received
      - taken. The block is received to its end and coded, then ``rs_ready`` falls
    * - ERR_CLEAR while an error event of the same kind arrives
-     - the event wins. An event in the cycle in which the main domain clears the bit, in the 4
-       ``clk`` cycles before it, or later, leaves the bit set, so STATUS shows it once
-       CLEAR_BUSY has fallen. No clear takes an event that arrived after its own write, and one
-       that arrived before the write may also be kept (see `Error clear`_)
+     - the event wins. No clear takes an event that arrived after its own write, so STATUS
+       shows it once CLEAR_BUSY has fallen. An event within about 4 ``clk`` cycles before the
+       write may also be kept (see `Error clear`_)
    * - B error response in the same cycle as the clear of BRESP_ERR
      - BRESP_ERR stays set (the same rule)
    * - ERR_CLEAR while CLEAR_BUSY is 1
-     - taken. The bits are queued for the next handshake. The queued clear takes no event that
-       arrived after its own write, and it may keep one that arrived after the previous clear
-       (see `Error clear`_)
+     - taken. The bits are queued for the next handshake, which takes every event that arrived
+       more than about 4 ``clk`` cycles before this write and none after it (see `Error clear`_)
    * - A STATUS bit from the main domain (IDLE from release 1.4 on, BRESP_ERR, FRAME_ERR)
        rises in the data phase of a write that clears its IRQ_ENABLE bit
      - ``irq`` is high for one ``hclk`` cycle, because it takes STATUS and IRQ_ENABLE of the
@@ -790,11 +787,10 @@ registered ``out_sync``.
 Open points
 ===========
 
-The design leaves open whether an error event that arrives before an ERR_CLEAR write is kept or
-cleared. For a clear that is not queued this depends on the phase of the two clocks and concerns
-an event within about 4 ``clk`` cycles before the write. For a queued clear it concerns any event
-after the previous clear. An event after the write is never lost, so a bit that reads 1 once
-CLEAR_BUSY has fallen always stands for a real event, though possibly one from before the clear.
+The design leaves open whether an error event within about 4 ``clk`` cycles before an ERR_CLEAR
+write is kept or cleared, queued or not, since this depends on the phase of the two clocks. An
+event after the write is never lost, so a bit that reads 1 once CLEAR_BUSY has fallen always
+stands for a real event, though possibly one from just before the clear.
 
 A write that clears ENABLE while MAIN_RESET reads 1 holds off configuration and enable writes
 for 8 ``hclk`` cycles even where the main domain stays in reset and loads no copy, because the

@@ -521,12 +521,13 @@ BRESP_ERR          clk     hclk    sticky level, cleared by a 4-phase handshake
 FRAME_ERR          clk     hclk    sticky level, cleared by a 4-phase handshake
 clear request      hclk    clk     level of the handshake
 clear acknowledge  clk     hclk    level of the handshake
+error bit writes   hclk    clk     toggle for each bit, flipped by each ERR_CLEAR write
 BLOCK_COUNT        clk     hclk    16-bit Gray code
 configuration      hclk    clk     held data, static while ENABLE is 1
 ================== ======= ======= ==================================================
 
 Error events stay sticky in the main domain and cross as levels, so two events close together
-are never lost, and an event that arrives during a clear is kept.
+are never lost. A clear, queued or not, keeps every event that arrives after its write.
 
 Clocks, resets and test
 =======================
