@@ -52,7 +52,7 @@ HANDOFF_fbc_top := $(addprefix $(LAYOUT_BUILD)/fbc_top/final/fbc_top.,odb def gd
 
 # Layout runs that the manifest names, for example "run 12 from commit 74a846c"
 LAYOUT_RUN_fbc_engine ?= run 39
-LAYOUT_RUN_fbc_top ?= run 44
+LAYOUT_RUN_fbc_top ?= run 47
 
 # Copy the views, build the timing reports, then list and sum every file
 handoff: $(HANDOFF_fbc_engine) $(HANDOFF_fbc_top)

@@ -3,7 +3,7 @@
 GRID_RECORD := flow/grid_digest.toml
 
 # Runs whose grid met the IR margin, as level=run:layout commit
-GRID_RUNS ?= fbc_engine=39:3818522 fbc_top=44:e1e1486
+GRID_RUNS ?= fbc_engine=39:3818522 fbc_top=47:aea6484
 
 # Hold the grid's inputs to those of the recorded runs
 # GRID_COMMIT=REV checks a commit instead of the working tree.
