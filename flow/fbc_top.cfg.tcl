@@ -77,11 +77,12 @@ set clock_pin_buffers {clk hclk}
 
 # Clock tree
 # The staging memories join the register tree after it is built, and their
-# buffers are fed five stages up the tree, about 55 ps ahead of the registers
-# at FF. Their inputs hold 50 ps past the clock, so fed with the registers
-# their write data needed some 600 hold cells. Paths out of them keep over
-# 100 ps of hold behind their 218 ps clock-to-output. Fed from the root they
-# came 160 ps ahead, and seven stages up their buffer's slew passed 60 ps.
+# buffers are fed five stages up the tree, 60 to 75 ps ahead of the
+# registers' mean arrival at FF. Their inputs hold 50 ps past the clock, so
+# fed with the registers their write data needed some 600 hold cells. Paths
+# out of them keep over 100 ps of hold behind their 218 ps clock-to-output.
+# Fed from the root they came 160 ps ahead, and seven stages up their
+# buffer's slew passed 60 ps.
 set hang_memory_clocks 1
 set memory_clock_lead 5
 
