@@ -699,3 +699,50 @@ interrupt on IDLE in ``rtl/``, and lays the top out again (run 44) on the engine
        steps it back to 0 through counts that it held. An RTL assertion checks one bit a cycle.
      - ``+test=block_count``: ``rst_n`` alone at counts 5, 21 and 170, with the assertion
 
+
+Mends of release 1.6
+====================
+
+Release 1.5 was driven at its ports again, and its top layout was held against the bound on hold
+cells. Release 1.6 mends the queued clear in the RTL, corrects the statement on a short enable,
+and lays the top out again (run 47) on the engine of release 1.3 (run 39, rebuilt exactly), with
+the top's pins, outline, grid and bump map unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Check
+   * - G1
+     - A queued ERR_CLEAR kept every error event since the previous clear took effect, so an
+       error that a handler read while CLEAR_BUSY was 1 and then cleared was still set once
+       CLEAR_BUSY had fallen.
+     - medium
+     - Each ERR_CLEAR write flips a toggle for every bit that it holds, and a flip restarts
+       that bit's record of kept events in the main domain. The mask marks the bits that only
+       the queue holds (see F3).
+     - ``+test=bus_errors``: an SLVERR or a framing error 2 to 5 cycles after a first clear and
+       a queued clear of its bit 10 to 13 cycles later, four cases at six phases, with the
+       phases of F3 kept
+   * - G2
+     - The top of release 1.5 needed 1,364 hold cells against the bound of 904. Its tree
+       clocked the staging memories 30 to 60 ps after the registers that write them, and their
+       inputs hold 50 ps past the clock.
+     - low
+     - The memories' clock buffers are fed five stages up the tree, 60 to 75 ps ahead of the
+       registers' mean arrival at FF. Paths out of them keep 110.8 ps of hold behind their
+       218 ps clock-to-output.
+     - Run 47: 615 hold cells, none at the memories; sign-off of the top
+   * - G3
+     - The interface, the specification, row F2 and the copy's comment said that an enable cut
+       short by ``hresetn`` is seen for at most three cycles. With an ``hclk`` period above 3
+       ``clk`` periods it can be seen for four and start one block, on the copy loaded before
+       ``hresetn``.
+     - low
+     - The documents and the comment state the period bound and the fourth cycle. The design
+       is unchanged.
+     - none. No run drives an ``hclk`` period above 3 ``clk`` periods

@@ -19,10 +19,11 @@ grid and the bump map are those of release 1.2. Its layouts add a buffer at each
 cells for metal-only changes, decap and the layout tool's cures of nets that neighbours may disturb.
 Figures marked as release 1.2's come from the build of commit c7a20cf, whose layouts equal the
 engine's run 34 and the top's run 35 (the run table in "Runs").
-Release 1.5 keeps that engine (layout run 39, rebuilt exactly) and lays the top out again from
-RTL that mends four faults at its ports (layout run 44), with the floorplan, the pins, the grid
-and the bump map of release 1.3. Top figures marked as release 1.5's come from its release
-build, and its figures stand in the run record "Port mends of release 1.5".
+Release 1.6 keeps that engine (layout run 39, rebuilt exactly) and lays the top out again from
+RTL that mends four faults at its ports and the queued error clear (layout run 47), with the
+floorplan, the pins, the grid and the bump map of release 1.3. Top figures marked as release
+1.6's come from its release build, and its figures stand in the run record "Mends of release
+1.6".
 
 Views
 =====
@@ -259,7 +260,7 @@ clocks in that range ("Florissant-FBC specification", section "Clocks and modes"
 The block builds its own clock trees from its pins, each below a buffer at the pin (see `Clock
 port buffers`_). Its port budgets count from the clock at its registers, not at the pin, so the
 chip's tree must clock the neighbours' flops at the same time as the block's registers. These are
-the insertion delays from the pins, from ``make figures`` in the release build of release 1.5:
+the insertion delays from the pins, from ``make figures`` in the release build of release 1.6:
 
 .. list-table::
    :header-rows: 1
@@ -270,28 +271,35 @@ the insertion delays from the pins, from ``make figures`` in the release build o
      - SS, min to max (mean)
      - FF, min to max (mean)
    * - ``clk``
-     - top registers
-     - 425.9 to 467.7 ps (438.6 ps)
-     - 257.6 to 287.3 ps (266.5 ps)
+     - top registers and staging memories
+     - 265.7 to 418.0 ps (389.9 ps)
+     - 155.5 to 253.2 ps (230.7 ps)
+   * - ``clk``
+     - staging memories alone
+     - 265.8 to 294.8 ps
+     - 155.5 to 173.0 ps
    * - ``clk``
      - engine registers and register files
-     - 295.0 to 439.2 ps
-     - 189.3 to 280.8 ps
+     - 271.4 to 412.6 ps
+     - 169.9 to 265.3 ps
    * - ``clk``
      - engine register files
-     - 295.0 to 328.0 ps
-     - 189.3 to 220.0 ps
+     - 271.2 to 301.4 ps
+     - 169.7 to 204.5 ps
    * - ``hclk``
      - registers
-     - 108.1 to 109.9 ps (109.0 ps)
-     - 62.4 to 65.4 ps (64.0 ps)
+     - 111.7 to 113.9 ps (112.8 ps)
+     - 64.9 to 67.4 ps (66.5 ps)
+
+The staging memories are clocked ahead of the top's registers on purpose, so that their 50 ps of
+input hold needs no delay cells. Their row comes from the top's final stage report of run 47.
 
 The engines' register files are clocked from the root of the engine's tree, so that their hold
 needs no delay cells. In every engine their mean arrival is 112.5 ps ahead of the engine's
 registers at SS and 61.1 ps ahead at FF, and they set the early end of the engine row. The port
 registers must stay within 5 % of the clock period (50 ps for ``clk``, sign-off's bar in ASAP7)
-of the mean. In the same build the top's ``clk`` port registers lie at 429.5 to 451.9 ps at SS,
-with a mean of 436.8 ps.
+of the mean. In the same build the top's ``clk`` port registers lie at 380.1 to 394.3 ps at SS,
+with a mean of 389.6 ps.
 
 Clock port buffers
 ------------------
@@ -417,8 +425,8 @@ The interconnect's slave port runs on ``clk``.
 
 The top's worst port path of release 1.2 started at ``axi_bvalid`` (+127.9 ps at the top's
 sign-off), so the AXI inputs had the least margin of any port, and it was also the top's worst
-setup path of all. In the release 1.5 build the worst path from the AXI inputs starts at
-``axi_bvalid`` again and has a slack of +105.4 ps at SS, and it is again the top's worst setup
+setup path of all. In the release 1.6 build the worst path from the AXI inputs starts at
+``axi_bvalid`` again and has a slack of +110.6 ps at SS, and it is again the top's worst setup
 path.
 
 AHB-Lite slave
@@ -571,11 +579,11 @@ unless it uses the interrupt. A driver that serves both releases tells them apar
 masked at the interrupt controller. It writes 0x1 to IRQ_ENABLE and reads it back (0x1 from
 release 1.4 on, 0 on release 1.3), then writes 0 and unmasks ``irq``.
 
-The hand-off of release 1.5 holds the views of the engine's run 39, which is release 1.3's layout
+The hand-off of release 1.6 holds the views of the engine's run 39, which is release 1.3's layout
 rebuilt exactly, and the new top's, with the same file set. The top keeps the outline, pins, grid
 and bump map of release 1.4, and its abstract LEF is release 1.4's byte for byte, so a chip that
-took release 1.4's top needs no new floorplan, pin routes or grid, only the new top views in
-timing, extraction and the GDS merge (run record "Port mends of release 1.5").
+took release 1.4's or 1.5's top needs no new floorplan, pin routes or grid, only the new top views
+in timing, extraction and the GDS merge (run record "Mends of release 1.6").
 
 Scan
 ====
@@ -643,7 +651,7 @@ layout tool's scan commands, so the tool's database holds no scan chain records 
 holds no ``SCANCHAINS`` section. The lists also carry what SCANDEF has no field for, the clock gate
 of each flop and the inversion at each stage.
 
-The chains of the release 1.5 layouts are these:
+The chains of the release 1.6 layouts are these:
 
 .. list-table::
    :header-rows: 1
@@ -658,14 +666,14 @@ The chains of the release 1.5 layouts are these:
    * - 0, 1
      - ``clk``
      - rising
-     - 1,010
-     - 0
+     - 1,013
+     - 1
      - the top's own
    * - 2
      - ``hclk``
      - rising
-     - 145
-     - 1
+     - 148
+     - 0
      - the top's own
    * - 3 + 4e + k, k = 0 to 3 (3 to 18)
      - ``clk``
@@ -676,7 +684,7 @@ The chains of the release 1.5 layouts are these:
 
 Every chain runs from ``scan_in[i]`` to ``scan_out[i]`` of the same bit, and ``scan_en`` at 1
 selects shift for every flop. The lists hold no lockup latch. Between stages they hold buffers,
-many of them hold cells of the shift paths (44 of 74 in the engine's list and 204 of 571 in the
+many of them hold cells of the shift paths (44 of 74 in the engine's list and 184 of 530 in the
 top's, its engines included), and inverters, always two in a row (25 pairs in each engine and none
 in the top's own wiring), where synthesis or the timing repair took a stage through an inverter
 pair. Each ``flop`` record's inversion already counts them. Spare flops hang below no clock gate,
@@ -1224,15 +1232,18 @@ Open items and deviations
 
 These are open:
 
-* The cell count is 145,951 routed cells (four engines of 33,509 and a top of 11,915, release
-  1.5), spare cells and noise cure buffers included, against the planned 108,000, with ``NUM_STEPS`` already
+* The cell count is 145,352 routed cells (four engines of 33,509 and a top of 11,316, release
+  1.6), spare cells and noise cure buffers included, against the planned 108,000, with ``NUM_STEPS`` already
   at its least value of 3. Release 1.2 had 139,721 (four engines of 32,951 and a top of 7,917,
   runs 34 and 35), within its target of 141,000. The 16-word output FIFO, the two-lane wavelet,
   the coefficient writer and the scan flops that these units need are over the first plan
   ("Florissant-FBC specification", section "Size"). Hold repair leaves 622 cells in each engine
-  and 1,364 at the top (release 1.2: 624 and 822; release 1.3: 910), against the aim of about
-  1,500 and 1,000. At the top 389 of them serve the staging memories' pins, which the top's tree
-  of release 1.5 clocks 2 to 14 ps after its latest register at SS.
+  and 615 at the top (release 1.2: 624 and 822). At the top 544 of them are two on each input of
+  the resolve stream, whose registers sit behind the dispatcher's beat clock gate.
+* The top's functional view at SS reads the earliest delay of ``axi_wvalid`` from ``clk`` 2.50 ps
+  later than the netlists (561.68 against 559.18 ps), beyond the 2.0 ps that the comparison
+  allows. At FF the view is within 0.6 ps. If your chip checks hold at SS on that output, take
+  2.5 ps off the view's earliest delay.
 * Hold at FF is met with little to spare: the block's worst hold slack is +5.2 ps and the
   engine's +5.5 ps, against the 5 ps that the release keeps, because the ECO stage repairs to
   that margin on sign-off's own extraction and no further.

@@ -850,9 +850,9 @@ noise cure cell and 622 are hold cells, and the top 11,603, of which 386 are spa
 cure cells and 910 hold cells. The five levels place 145,639 cells, and 140,150 without the spares
 and the cure cells. The units' own cells stand in the run record "Area census".
 
-Release 1.5 keeps that engine and lays the top out from the mended RTL (layout run 44). The top
-then places 11,915 cells, of which 386 are spares, 2,357 noise cure cells and 1,364 hold cells,
-and the five levels place 145,951 cells, 140,804 without the spares and the cure cells.
+Release 1.6 keeps that engine and lays the top out from the mended RTL (layout run 47). The top
+then places 11,316 cells, of which 386 are spares, 2,670 noise cure cells and 615 hold cells,
+and the five levels place 145,352 cells, 139,892 without the spares and the cure cells.
 
 Hold is repaired with a 2 ps margin after the clock tree, and an ECO stage on the extracted
 wires pads only the endpoints that still miss. Logic that synthesis moves across module borders
@@ -899,7 +899,7 @@ Run                                       What it does
                                           alignment, a non-default step table
 ``+test=bus_errors``                      back-to-back SLVERR responses with STATUS and irq,
                                           B responses held back past 16 bursts, and error
-                                          events after queued ERR_CLEAR writes
+                                          events after and before queued ERR_CLEAR writes
 ``+test=content``                         framing error on ``rs_last``, flat tiles (opaque
                                           red), all zero, mixed content
 ``+test=engine_order``                    one detailed tile as block 0 and as block 3 gives

@@ -19,19 +19,19 @@ fbc_top,bench_in_pixels_per_kcycle,8000
 fbc_top,bench_out_bytes_per_kcycle,16000
 fbc_top,bench_steady_end_ns,1714
 fbc_top,bench_steady_start_ns,690
-fbc_top,cell_area_um2,1721.07
+fbc_top,cell_area_um2,1701.98
 fbc_top,core_area_um2,67372.4
 fbc_top,die_area_um2,68501.7
-fbc_top,excepted_endpoints,1616
+fbc_top,excepted_endpoints,1630
 fbc_top,exceptions,14
-fbc_top,hold_slack_ns,0.005228
+fbc_top,hold_slack_ns,0.005257
 fbc_top,max_delays_ns,11
 fbc_top,period_ns,1
-fbc_top,power_mw,143.194
-fbc_top,setup_slack_ns,0.105436
-fbc_top,synth_cells,5278
-fbc_top,timed_endpoints,12122
-fbc_top,wire_length_um,202151
+fbc_top,power_mw,143.114
+fbc_top,setup_slack_ns,0.110613
+fbc_top,synth_cells,5307
+fbc_top,timed_endpoints,12158
+fbc_top,wire_length_um,201072
 fbc_top_idle_irq,bench_in_pixels_per_kcycle,8000
 fbc_top_idle_irq,bench_out_bytes_per_kcycle,16000
 fbc_top_idle_irq,bench_steady_end_ns,1716
