@@ -50,7 +50,7 @@ EQUIV_NETLIST_fbc_top ?= $(BUILD)/fbc_top/synth/fbc_top.v
 EQUIV_SCAN_fbc_engine ?= scan
 EQUIV_SCAN_fbc_top ?=
 
-.PHONY: views all synth synth-engine synth-top equiv equiv-engine equiv-top early early-engine early-top signoff-ci signoff-ci-engine signoff-ci-top ci ci-steps model-test
+.PHONY: views all synth synth-engine synth-top equiv equiv-engine equiv-top early early-engine early-top signoff-ci signoff-ci-engine signoff-ci-top ci ci-steps model-test script-test
 
 all: synth
 
@@ -155,9 +155,10 @@ four-state:
 	  --simulator $(SIMULATE)
 
 # Continuous integration
-# The bench and lock checks, synthesis of both levels, the engine's layout through placement, the
-# proof of its last netlist and the constraint checks of both levels
-CI_TARGETS ?= model-test signoff-ci-engine signoff-ci-top synth place-engine equiv-engine early-engine \
+# The tests of the model and of the flow's scripts, the bench and lock checks, synthesis of both
+# levels, the engine's layout through placement, the proof of its last netlist and the constraint
+# checks of both levels
+CI_TARGETS ?= model-test script-test signoff-ci-engine signoff-ci-top synth place-engine equiv-engine early-engine \
   abstract-engine place-top early-top check-floorplan-engine check-floorplan-top
 ci: $(CI_TARGETS)
 
@@ -167,6 +168,10 @@ ci-steps:
 # Reference model tests, including the check that the committed vectors match the generator
 model-test:
 	python3 -m pytest -q model/tests
+
+# Tests of the flow's scripts on small inputs
+script-test:
+	python3 -m pytest -q scripts/tests
 
 # Flat timing of the routed top with its four engines, one session per mode and corner
 # FLAT_JOBS sessions run at once with FLAT_THREADS threads each.

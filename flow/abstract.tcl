@@ -27,6 +27,7 @@ report_clock_latency
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/abstract/${design}_$corner.lib
 raise_block_periods $results/abstract/${design}_$corner.lib \
   [lmap block $hardened_blocks {file join $abstract_dir ${block}_$corner.lib}]
+move_async_slews $results/abstract/${design}_$corner.lib func [corner_libraries $corner]
 puts "timing view: $results/abstract/${design}_$corner.lib"
 
 # Write the outline and pins once, from the slow session

@@ -115,12 +115,15 @@ $(LAYOUT_BUILD)/fbc_top/cts/fbc_top.odb: $(ENGINE_ABSTRACT)/fbc_engine_typical.l
 # The engine's is the top's view of it, and the top's goes to chip integration.
 TOP_ABSTRACT := $(LAYOUT_BUILD)/fbc_top/abstract
 
+# Each view is moved for the slews that the level's preset and clear arcs merge.
+VIEW_ASYNC_SCRIPTS := scripts/view_async_slews.tcl scripts/view_async_slews.py
+
 define abstract_rules
-$(2)/$(1).lef $(2)/$(1)_slow.lib &: $(LAYOUT_BUILD)/$(1)/final/$(1).odb flow/abstract.tcl
+$(2)/$(1).lef $(2)/$(1)_slow.lib &: $(LAYOUT_BUILD)/$(1)/final/$(1).odb flow/abstract.tcl $(VIEW_ASYNC_SCRIPTS)
 	$$(call run_layout,$(1),abstract,abstract_slow,FLOW_CORNER=slow)
 
 $(foreach corner,typical fast,
-$(2)/$(1)_$(corner).lib: $(LAYOUT_BUILD)/$(1)/final/$(1).odb flow/abstract.tcl
+$(2)/$(1)_$(corner).lib: $(LAYOUT_BUILD)/$(1)/final/$(1).odb flow/abstract.tcl $(VIEW_ASYNC_SCRIPTS)
 	$$(call run_layout,$(1),abstract,abstract_$(corner),FLOW_CORNER=$(corner))
 )
 endef

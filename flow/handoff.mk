@@ -114,7 +114,7 @@ SHIFT_VIEW_CORNERS := slow fast
 
 define shift_view_rules
 $(2)/$(1)_shift_$(3).lib: $(LAYOUT_BUILD)/$(1)/final/$(1).odb $(LAYOUT_BUILD)/$(1)/final/$(1).spef $$($(1)_SDC) \
-  flow/shift_views.tcl $(TIMING_KIT)/libraries.txt $(4)
+  flow/shift_views.tcl $(VIEW_ASYNC_SCRIPTS) $(TIMING_KIT)/libraries.txt $(4)
 	$$(call run_layout,$(1),shift_views,shift_view_$(3),FLOW_CORNER=$(3) FLOW_TIMING_KIT=$(abspath $(TIMING_KIT)))
 endef
 

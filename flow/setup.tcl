@@ -100,6 +100,37 @@ proc raise_block_periods {view block_views} {
   puts [exec {*}$command]
 }
 
+# Move a level's timing view by the slews that its preset and clear arcs merge
+# Where the constraints time those arcs, the open timer that reads the views merges each arc's
+# slew into its register's output, and the view writing does not. scripts/view_async_slews.tcl
+# times the level's netlist with the arcs off and on, with the libraries that the session read,
+# and scripts/view_async_slews.py moves the view's arcs by the difference. Logs and tables lie
+# beside the view.
+proc move_async_slews {view mode libraries} {
+  global results design
+  if {![info exists ::sta_preset_clear_arcs_enabled] || !$::sta_preset_clear_arcs_enabled} {
+    puts "async slews: the $mode constraints of $design time no preset or clear arc, $view unchanged"
+    return
+  }
+  set base [file rootname $view].async
+  set handle [open $base.libraries.txt w]
+  puts $handle [join $libraries \n]
+  close $handle
+  set ::env(VIEW_ASYNC_DESIGN) $design
+  set ::env(VIEW_ASYNC_MODE) $mode
+  set ::env(VIEW_ASYNC_NETLIST) [require_file $results/final/$design.v]
+  set ::env(VIEW_ASYNC_SPEF) [require_file $results/final/$design.spef]
+  set ::env(VIEW_ASYNC_LIBRARIES) $base.libraries.txt
+  set ::env(VIEW_ASYNC_TABLE) $base.txt
+  set scripts [file join $::flow_dir .. scripts]
+  if {[catch {exec sta -no_splash -threads 1 -exit [file join $scripts view_async_slews.tcl] > $base.log 2>@1} message]} {
+    puts [exec tail -n 20 $base.log]
+    error "async slews: the timing of $design failed: $message"
+  }
+  puts [exec grep {^view async slews} $base.log]
+  puts [exec python3 [file join $scripts view_async_slews.py] --view $view --table $base.txt]
+}
+
 # Read constraints and wire values
 proc read_constraints {} {
   global platform dont_use_cells clock_wire_layer

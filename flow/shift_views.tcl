@@ -29,6 +29,7 @@ read_db [require_file $results/final/$design.odb]
 # held high, which in shift mode leaves most registers without a clock and the scan ports without
 # arcs. The copies drop that condition, so that the views do not depend on the timer that writes
 # them. A hardened block is read as its own shift view.
+set libraries {}
 foreach file [corner_libraries $corner] {
   set name [file tail $file]
   if {[string match asap7sc7p5t_SEQ_* $name]} {
@@ -40,6 +41,7 @@ foreach file [corner_libraries $corner] {
     }
   }
   read_liberty $file
+  lappend libraries $file
 }
 
 # Read the extraction, then the constraints in shift mode
@@ -58,4 +60,5 @@ report_clock_latency
 set view $results/abstract/${design}_shift_$corner.lib
 write_timing_model -library_name ${design}_shift_$corner -cell_name $design $view
 raise_block_periods $view [lmap block $hardened_blocks {file join $abstract_dir ${block}_shift_$corner.lib}]
+move_async_slews $view shift $libraries
 puts "timing view: $view"
