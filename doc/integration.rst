@@ -117,12 +117,25 @@ stage's extraction, which is made as sign-off's is and equals the handed-off SPE
 
 The views were compared with the netlists at SS and FF, the functional views at every port and
 clock pin (``make func-view-compare``) and the shift views at the scan ports (``make
-shift-view-compare``). Each comparison fails beyond 2.0 ps of optimism. On the release 1.3 layouts
-both comparisons pass. The engine's views agree with its netlist within 0.9 ps at every port, and
-the top's views are at most 1.9 ps optimistic against the flat netlists, in the earliest output
-time of ``axi_wvalid`` at SS. The views are pessimistic elsewhere, by up to 11.2 ps in the earliest
-output time of ``ahb_hrdata[8]`` at SS, and their minimum pulse width at ``clk`` (131.5 ps at SS)
-is 56.0 ps wider than the registers need.
+shift-view-compare``). Each comparison fails beyond 2.0 ps of optimism. On the release 1.7 build
+both comparisons pass. No view is more than 0.2 ps optimistic against the netlists at any port:
+the engine's at most 0.2 ps (``out_data[0]``'s earliest output time at SS), and the top's at most
+0.1 ps, with ``axi_wvalid``'s earliest output time at SS 559.22 ps in the view against 559.18 ps.
+The views are pessimistic elsewhere, most in the earliest output times of ``ahb_hrdata`` (up to
+9.7 ps at SS), and their minimum pulse width at ``clk`` (132.2 ps at SS) is 56.0 ps wider than
+the registers need.
+
+The top's constraints time the reset synchronizer's preset and clear arcs, so that ``rst_n``
+reaches ``rs_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` through it. A timer that
+reads the netlists then merges the clear arc's slew into the synchronizer's output, which with an
+ideal ``rst_n`` edge is faster than the clock arc's, and so gives the paths from ``clk`` through
+that output earlier delays. The layout tool's view writer keeps the clock arc's slew alone, so
+after writing each view the flow times the level's netlist with those arcs off and on and moves
+the view's arcs by the difference ("Runs", record "Views of release 1.7"). In the top's views the
+earliest delays of ``axi_wvalid`` and ``axi_awvalid`` from ``clk`` are lowered by up to 2.59 ps
+at SS, 1.62 ps at TT and 0.85 ps at FF. A chip whose reset drives ``rst_n`` with a slower edge
+gets less of that merge, so the views stay on the safe side for hold there. The engine's
+constraints time no such arc, and its views are not moved.
 
 In release 1.2 the engine's views agreed within 0.5 ps, but the top's were up to 2.93 ps
 optimistic at SS and 2.08 ps at FF, on ``scan_in`` and ``scan_out`` bits 3 to 10 through
@@ -1240,10 +1253,6 @@ These are open:
   ("Florissant-FBC specification", section "Size"). Hold repair leaves 622 cells in each engine
   and 615 at the top (release 1.2: 624 and 822). At the top 544 of them are two on each input of
   the resolve stream, whose registers sit behind the dispatcher's beat clock gate.
-* The top's functional view at SS reads the earliest delay of ``axi_wvalid`` from ``clk`` 2.50 ps
-  later than the netlists (561.68 against 559.18 ps), beyond the 2.0 ps that the comparison
-  allows. At FF the view is within 0.6 ps. If your chip checks hold at SS on that output, take
-  2.5 ps off the view's earliest delay.
 * Hold at FF is met with little to spare: the block's worst hold slack is +5.2 ps and the
   engine's +5.5 ps, against the 5 ps that the release keeps, because the ECO stage repairs to
   that margin on sign-off's own extraction and no further.

@@ -287,3 +287,12 @@ the write master and not at the engines, and is under the tolerance by 0.1 ps::
 
     view compare fbc_top func SS: PASS, 618 ports, 1154 figures compared, 47 ports without timing on both sides, 0 failed
     view compare fbc_top shift SS: PASS, 38 ports, 76 figures compared, 0 ports without timing on both sides, 76 netlist path ends checked against the chain list, 0 failed
+
+Release 1.7
+-----------
+
+Release 1.6's top view at SS was 2.50 ps optimistic at ``axi_wvalid``'s earliest delay, because
+the timer merges the slew of the reset synchronizer's clear arc into its output and the view
+writer does not. Release 1.7 moves the views by that difference after writing them, and every
+comparison passes with at most 0.2 ps of optimism ("Runs", record "Views of release 1.7", which
+holds the table of both releases).

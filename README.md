@@ -11,6 +11,22 @@ packer.
 
 ![Routed top level: four engine partitions around the spine, with the staging memories and the write master in the spine](runs/fbc_top_routed.png)
 
+Release 1.7 mends the top's timing views, with the RTL, constraints and layouts of release 1.6
+(record "Views of release 1.7" in `runs/README.rst`). The top's constraints time the reset
+synchronizer's clear arc, and the timer that reads the views merges that arc's faster slew into
+the synchronizer's output, while the layout tool's view writer keeps the clock arc's slew alone.
+Each view session now times the level's netlist with the preset and clear arcs off and on and
+moves the view's arcs by the difference (`scripts/view_async_slews.tcl` and `.py`): at the top the
+earliest delays of `axi_wvalid` and `axi_awvalid` from `clk` come down by up to 2.59 ps, and the
+engine's views are unchanged. Release 1.7's sources are those of commit 88e4bce. `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` in a clean checkout of that commit, with an empty build folder
+and an empty home folder, rebuilt runs 39 and 47 with their DEF digests (724e2a323cc10355 and
+eac75a20eeb09b20) in 45 minutes, gave **SIGNOFF PASS** for the engine and the top and passed every
+check of the project's own, exiting with status 0; no view is more than 0.2 ps optimistic against
+the netlists at any port, at SS or FF (`axi_wvalid` +0.04 ps). `signoff run --release` then gave
+SIGNOFF PASS for both in the same checkout (record "Release 1.7 build"). Later commits add records
+and documents. Release 1.7 is signed off.
+
 Release 1.6 mends release 1.5's queued error clear and the top's hold cells (review table
 "Mends of release 1.6" in `doc/design_review.rst`, record of the same name in `runs/README.rst`):
 
@@ -32,7 +48,7 @@ folder and an empty home folder, rebuilt runs 39 and 47 with their DEF digests (
 minutes, gave **SIGNOFF PASS** for the engine and the top (`runs/signoff_fbc_engine.txt`,
 `runs/signoff_fbc_top.txt`) and passed every check of the project's own but one: the top's
 functional view at SS is 2.50 ps optimistic at `axi_wvalid` against the comparison's 2.0 ps, so
-the recipe ended with status 2 (open, see below). `signoff run --release` then gave SIGNOFF PASS
+the recipe ended with status 2 (mended in release 1.7). `signoff run --release` then gave SIGNOFF PASS
 for both in the same checkout (record "Release 1.6 build"). Later commits
 add records and documents.
 
@@ -98,9 +114,9 @@ release 1.2 (frozen at commit 2c388b0), the testbench, the ports and both outlin
 
 ## Targets and results
 
-Figures come from the release run unless the row says otherwise. Setup, hold and flat timing rest
-on the memories' typical-only timing views with a 10 % derate, so they are estimates, as the
-specification's "Timing budgets" marks them.
+Figures come from the release run (the release 1.7 build of commit 88e4bce) unless the row says
+otherwise. Setup, hold and flat timing rest on the memories' typical-only timing views with a 10 %
+derate, so they are estimates, as the specification's "Timing budgets" marks them.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -128,7 +144,7 @@ specification's "Timing budgets" marks them.
 | Register skew | no sign-off bar; 30 ps held in earlier releases | engine 21.0 ps, top 38.1 ps (release 1.5: 27.9; release 1.2: 19.9 and 15.1) | sign-off of both levels | reported, see weaknesses |
 | Clock skew across the engine boundary, flat | no target; reported | launch minus capture, top to engine -25.3 to +3.6 ps, engine to top +2.6 to +29.6 ps (SS and FF) | `runs/figures.txt` | reported |
 | Scan shift, four-state runs | every chain shifts, no unknown control output after reset | 4 and 19 chains with the spare flops, every flop at the position that the hand-off's chain list gives; the four-state `workload` run on the RTL and on the routed netlists | `make scan-shift-engine`, `make scan-shift-top`, `make four-state` | met |
-| Timing views against the netlists | the views' optimism at most 2.0 ps (the comparisons' tolerance) | engine within 0.2 ps; top within 0.6 ps at FF, but at SS the earliest delay of `axi_wvalid` from `clk` is 2.50 ps optimistic (view 561.68 ps, netlists 559.18 ps; release 1.5: 1.9 ps), and within 0.2 ps on the scan chains through the engines | `make func-view-compare`, `make shift-view-compare` | open at the top at SS |
+| Timing views against the netlists | the views' optimism at most 2.0 ps (the comparisons' tolerance) | functional views: engine within 0.2 ps, top within 0.1 ps at SS and FF (`axi_wvalid` earliest at SS +0.04 ps; release 1.6: 2.50 ps); shift views within 0.1 ps at both levels | `make func-view-compare`, `make shift-view-compare` | met |
 | Hold cells | at most 10 % above release 1.2's (624 an engine, 822 at the top), or the cause of the rest named | engine 622; top 615 (release 1.5: 1,364), none at the staging memories and 590 on register data, 544 of them two on each input of the resolve stream (run 44: 389, 673 and 243 between logic) | runs 39 and 47, `make hold-classes-top` | met |
 | Power at the workload's activity | no target; reported | engine 32.19 mW, top 143.11 mW (release 1.5: 143.19; release 1.2: 31.71 and 139.71), of which spares 0.11 and 0.04 mW, noise cures 0.00 and 2.28 mW, clock port buffers 0.03 and 0.02 mW | sign-off of both levels, `make power-split` | reported |
 
@@ -152,25 +168,26 @@ the timing reports' summary in `runs/timing_reports.txt` and the static drop map
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design
-review table (`doc/design_review.rst`) with the reviews of release 1.2's area recovery, of
-release 1.3's base for metal-only changes, of release 1.5's port mends and of release 1.6's
-mends, the reference model with its tests and vectors, the RTL of both levels at full size (the
-engine's frozen at commit 2c388b0, the top's last changed at commit be747ec), the self-checking
-testbench (with its runs at full throughput, a run for each mended port fault, the queued clear
-cases and the mutant bar met at both levels) and the coder's unit bench with
-its FIFO fill run, constraints of both levels in both modes with every exception explained,
-synthesis, the floorplan, the power grid and bump map, scan swap and stitching by clock gate, spare
-clusters, placement with the noise cure step, clock trees rooted at the clock port buffers,
-routing with decap fill, the ECO stage and GDS of both levels with the kit's memory views, SIGNOFF
-PASS of both levels in the release run and with `--release`, the project's own checks on the
-routed layouts (scan shift against the chain lists, four-state runs with the cell checks, flat
-timing with the closure margins, layout and clock figures with the outline targets, register file
-markers, the grid's inputs, the flow's slack against sign-off's, the area census and power split,
-the timing views against the netlists but the top's functional view at SS), the hand-off views, chain lists, shift-mode views and
-timing reports (`make handoff`), the integration guide (`doc/integration.rst`) and CI; the top's
-pins kept from layout run 40 (`flow/fbc_top.pins.txt`); for release 1.4, the interrupt on IDLE as
-a metal-only change on the top's spares (`eco/idle_irq/`, at commit 6a824b4).
+Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the design review
+table (`doc/design_review.rst`) with the reviews of release 1.2's area recovery, of release 1.3's
+base for metal-only changes, of release 1.5's port mends and of release 1.6's mends, the reference
+model with its tests and vectors, the RTL of both levels at full size (the engine's frozen at
+commit 2c388b0, the top's last changed at commit be747ec), the self-checking testbench (with its
+runs at full throughput, a run for each mended port fault, the queued clear cases and the mutant
+bar met at both levels) and the coder's unit bench with its FIFO fill run, constraints of both
+levels in both modes with every exception explained, synthesis, the floorplan, the power grid and
+bump map, scan swap and stitching by clock gate, spare clusters, placement with the noise cure
+step, clock trees rooted at the clock port buffers, routing with decap fill, the ECO stage and GDS
+of both levels with the kit's memory views, SIGNOFF PASS of both levels in the release run and
+with `--release`, the project's own checks on the routed layouts (scan shift against the chain
+lists, four-state runs with the cell checks, flat timing with the closure margins, layout and
+clock figures with the outline targets, register file markers, the grid's inputs, the flow's slack
+against sign-off's, the area census and power split, the timing views against the netlists, with
+the views moved for the slews of preset and clear arcs), the hand-off views, chain lists,
+shift-mode views and timing reports (`make handoff`), the integration guide
+(`doc/integration.rst`) and CI; the top's pins kept from layout run 40 (`flow/fbc_top.pins.txt`);
+for release 1.4, the interrupt on IDLE as a metal-only change on the top's spares
+(`eco/idle_irq/`, at commit 6a824b4).
 
 Open:
 
@@ -178,7 +195,6 @@ Open:
 |---|---|---|
 | Engine netlist area (`signoff/pending` engine_area) | 4,872.4 um2 against 4,741 um2 (commit 2c388b0) | three recoveries took 7.5 % of the 10 %; the rest is flops that the function needs: the output FIFO's 2,048 bits (its depth and tail enter the rate controller's bound), the quantizer's stages before the decision, the packer's window and the coefficient writer's held columns |
 | Placed cells (`signoff/pending` placed_cells) | 145,352 with 2,786 spare and 2,674 noise cure cells, 139,892 without them, against about 108,000 (runs 39 and 47) | without spares and cures 0.1 % above release 1.2's 139,721; the rest lies in units that the first plan sized too small for the throughput (the 16-word output FIFO, the two-lane wavelet, the coefficient writer) and their scan flops; `NUM_STEPS` is at its least value of 3 |
-| Top functional view at SS | the earliest delay of `axi_wvalid` from `clk` 2.50 ps optimistic against the 2.0 ps tolerance (run 47), so `make signoff` fails that one check and exits with status 2 | not found. The output is `axi_wvalid`'s register gated by the reset synchronizer, and the view's own arc is the layout tool's timing model of it; at FF the same figure is within 0.6 ps, and release 1.5's top read 1.9 ps at SS. Hold at the chip is checked at FF, where the view agrees |
 | Surviving mutants | engine 4 of 30 and 1 of 20, top 2 of 30 and 2 of 20, each with its reason in `tb/README.rst` | five of them (a clock or clock gate inverted, a test enable inverted, a read enable stuck, a FIFO count bit) are caught only by the four-state runs' cell checks, since the sign-off's bench may not reach inside the design; four (engine 104, top 26, 100 and 105) change no value that any input can reach under the fixed block schedule |
 | Metal-only change on an engine | none made | the procedure (`doc/integration.rst`, "Metal-only changes") has been used once, on the top |
 
@@ -216,6 +232,12 @@ Weaknesses that stay:
   cycle, which only a late synchronizer capture brings about, the clear keeps just the events of
   the 4 cycles before it. The zero-delay runs never reach that cycle, so a copy of the RTL that
   drops this case passes every run (`tb/README.rst`, "Limits").
+* The top's views take each output's load dependence from its output buffer's lumped table, with
+  load points at the pin's own 0.30 fF and then 5.76, 46.08 and 92.16 fF. At `axi_wvalid` the
+  view's earliest delay at SS grows by 14.13 ps from no load to 5 fF, where the netlist's grows by
+  13.10 ps (top alone, no derates), so at 5 fF the load alone puts the view about 1 ps late. The
+  comparisons time one load (5 fF) and one input slew (an ideal edge); other points of the tables
+  were not compared.
 * No run drives an `hclk` period above 3 `clk` periods, where an enable that `hresetn` cuts short
   can start one block. The statement rests on the synchronizer's timing.
 
@@ -234,7 +256,7 @@ to a folder outside the checkout if you want results kept elsewhere.
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | the test command: model tests, `signoff` lock, design, bench, mutant and coverage checks of both levels, synthesis, engine placement, equivalence of the placed engine, early sign-off checks of both levels and the floorplan check |
+| `make ci` (or `bash .ci/run`) | the test command: model tests, tests of the view move script (`make script-test`), `signoff` lock, design, bench, mutant and coverage checks of both levels, synthesis, engine placement, equivalence of the placed engine, early sign-off checks of both levels and the floorplan check |
 | `make synth` | synthesis of both levels |
 | `make place-engine`, `make final-engine`, `make abstract-engine`, `make final-top` | floorplan, grid, scan, spare clusters and placement, then clock tree, routing with decap fill, the ECO stage and GDS of each level, and the routed engine's abstract for the top |
 | `make eco-engine`, `make eco-top` | the ECO stage alone: repair of limits, setup and hold on the extracted routed database, with its report in `build/LEVEL/eco/summary.txt` |
@@ -247,7 +269,7 @@ to a folder outside the checkout if you want results kept elsewhere.
 | `make scan-chains`, `make shift-views`, `make scan-shift-swapped` | the chain lists and the shift-mode views alone, and the scan shift on a chain list with two flops exchanged, which must fail |
 | `make shift-view-compare`, `make shift-view-compare-wrong-corner` | the shift views against the netlists at the scan ports of each level at SS and FF, and the engine's SS view against its FF netlist, which must fail |
 | `make func-view-compare`, `make func-view-compare-edited` | the functional views against the netlists at every port and clock pin of each level at SS and FF, and the engine's SS view with one setup arc lowered by 10 ps, which must fail there alone |
-| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own; 92 minutes on 15 cores for release 1.6 |
+| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the engine and the top (`SIGNOFF_ARGS=--record` writes their figures to `runs/signoff.csv`), and every check of the project's own; 45 minutes on 15 cores for release 1.7 |
 | `make area-census`, `make area-census-broken`, `make area-census-broken-cures` | cells and area of both levels by unit and class, synthesized and routed, with the spare cells, noise cures, clock port buffers and decap, and censuses of a cut netlist, a cut cure list and a missing cure list, which must fail |
 | `make power-split`, `make power-split-broken` | the power of the spare cells, noise cures, clock port buffers and decap of each level from sign-off's power of every instance, and splits of a cut power list, a cut cure list and a missing power list, which must fail |
 | `tb/unit/run_coder_unit.sh` | the coder's unit regression, with the run that fills the output FIFO to the rate controller's bound and reports its fill |
